@@ -1,0 +1,610 @@
+.. ----------------------------------------------------------------------
+.. interface.rst  Ports, registers, trace format and ordering rules
+.. ----------------------------------------------------------------------
+
+=====================================
+Navelwort-TRC interface specification
+=====================================
+
+1 Ports
+=======
+
+Navelwort-TRC observes the receive and transmit taps of one PCIe x16 Gen5
+root port controller and drains a compressed trace to the debug trace funnel.
+It has the following ports. Slot 0 is always in the low bits of a packed bus.
+
+================  =====  =====  ==========  ===========================================
+port              dir    width  clock       function
+================  =====  =====  ==========  ===========================================
+rx_tap_valid      in     2      core_clk    slot valid, receive tap
+rx_tap_hdr        in     256    core_clk    two 128-bit TLP headers
+rx_tap_bytes      in     26     core_clk    two 13-bit payload byte counts
+rx_tap_status     in     8      core_clk    two 4-bit controller status fields
+tx_tap_valid      in     2      core_clk    slot valid, transmit tap
+tx_tap_hdr        in     256    core_clk    as receive
+tx_tap_bytes      in     26     core_clk    as receive
+tx_tap_status     in     8      core_clk    as receive
+trace_valid       out    1      trace_clk   trace word valid
+trace_data        out    256    trace_clk   trace word
+trace_ready       in     1      trace_clk   trace word accepted
+apb_psel          in     1      apb_pclk    APB select
+apb_penable       in     1      apb_pclk    APB enable
+apb_pwrite        in     1      apb_pclk    APB write
+apb_paddr         in     12     apb_pclk    APB byte address
+apb_pwdata        in     32     apb_pclk    APB write data
+apb_prdata        out    32     apb_pclk    APB read data
+apb_pready        out    1      apb_pclk    APB ready
+apb_pslverr       out    1      apb_pclk    APB error
+core_clk          in     1                  core clock, 1.0 GHz
+core_rst_n        in     1      core_clk    core reset, low active
+trace_clk         in     1                  trace clock, 800 MHz
+trace_rst_n       in     1                  trace reset, low active
+apb_pclk          in     1                  APB clock, 100 MHz
+apb_presetn       in     1                  APB reset, low active
+test_mode         in     1                  test mode, 0 in functional use
+scan_en           in     1                  scan shift enable, 0 in functional use
+scan_in           in     16     per chain   scan chain inputs
+scan_out          out    16     per chain   scan chain outputs
+================  =====  =====  ==========  ===========================================
+
+1.1 Tap slots
+-------------
+
+A slot is valid in a cycle when its bit of ``*_tap_valid`` is 1. Header bits
+are numbered by double word: header double word n is ``hdr[32n+31:32n]`` of
+its slot, and within a double word bit 31 is the first bit on the link (byte 0
+of the PCIe header is bits 31 to 24 of double word 0). The byte count is the
+TLP's payload in bytes, zero without data. The status field is the
+controller's own code, zero for a good TLP. A valid slot with a non-zero status
+is counted in ERROR_SLOTS and otherwise ignored. A slot's timestamp is the value of the 48-bit
+timestamp counter in the core cycle in which the slot is presented. The
+counter is cleared by the core reset, counts core cycles, and takes the value
+written through TIME_LOAD_HI and TIME_LOAD_LO in the cycle after the write is
+performed. The taps carry no backpressure: every valid
+slot is taken in the cycle in which it is presented.
+
+The fields used by the block are decoded as follows (PCIe Base Specification,
+section 2.2).
+
+=============  =========================  ===================================
+field          bits                       used by
+=============  =========================  ===================================
+Fmt, Type      DW0[31:24]                 filter, coder, tracker
+Tag[9]         DW0[23]                    tracker, coder
+TC             DW0[22:20]                 attributes
+Tag[8]         DW0[19]                    tracker, coder
+Attr[2]        DW0[18]                    attributes
+TH, TD, EP     DW0[16], DW0[15], DW0[14]  attributes
+Attr[1:0]      DW0[13:12]                 attributes
+AT             DW0[11:10]                 attributes
+Length         DW0[9:0]                   coder, tracker (0 means 1024)
+Requester ID   DW1[31:16] (requests),     filter, coder, tracker
+               DW2[31:16] (completions)
+Tag[7:0]       DW1[15:8] (requests),      tracker, coder
+               DW2[15:8] (completions)
+Last, first BE DW1[7:4], DW1[3:0]         tracker
+Address        DW2[31:2] (3 DW),          filter, coder, tracker
+               DW2, DW3[31:2] (4 DW)
+Completer ID   DW1[31:16] (completions)   coder
+Status         DW1[15:13] (completions)   tracker
+Byte Count     DW1[11:0] (completions)    tracker (0 means 4096)
+Lower Address  DW2[6:0] (completions)     tracker
+=============  =========================  ===================================
+
+The attribute value is the 12-bit concatenation {TC, Attr[2:0], TH, TD, EP,
+AT, 1'b0}. A TLP carries an address when it is a memory, I/O or AtomicOp
+request (Fmt[0] selects the 64-bit form for memory and AtomicOp requests).
+
+The type classes below are used by the filter's type mask and by the tracker.
+
+=====  ============================  =====================================
+class  TLPs (Fmt, Type)              tracker
+=====  ============================  =====================================
+0      MRd (00x, 00000)              allocates
+1      MRdLk (00x, 00001)            allocates
+2      MWr (01x, 00000)
+3      IORd (000, 00010)             allocates
+4      IOWr (010, 00010)             allocates
+5      CfgRd0/1 (000, 0010x)         allocates
+6      CfgWr0/1 (010, 0010x)         allocates
+7      Msg (001, 10xxx)
+8      MsgD (011, 10xxx)
+9      Cpl (000, 01010)              looks up
+10     CplD (010, 01010)             looks up
+11     CplLk, CplDLk (0x0, 01011)    looks up
+12     FetchAdd (01x, 01100)         allocates
+13     Swap (01x, 01101)             allocates
+14     CAS (01x, 01110)              allocates
+15     any other, prefixes
+=====  ============================  =====================================
+
+1.2 Trace port
+--------------
+
+A word is transferred on each rising edge of trace_clk at which trace_valid
+and trace_ready are both 1. trace_valid and trace_data come straight from the
+output register and hold while trace_ready is 0. trace_ready may change in any
+cycle. Every word written to the trace FIFO leaves exactly once and in order,
+and one word leaves in every trace cycle in which trace_ready is 1 and a word
+is waiting.
+
+1.3 APB
+-------
+
+The APB port follows AMBA APB (version 2.0 signals with PREADY and PSLVERR).
+A transfer starts on any rising edge of apb_pclk with apb_psel and
+apb_penable both 1, whether or not the setup phase was seen, and ends at the
+first edge with apb_pready 1. Accesses are 32 bits wide and word aligned
+(apb_paddr[1:0] is ignored). apb_pready is 0 while the APB logic is in reset.
+An access to an address that is not in the register map, or to any register
+while the core logic is in reset, ends with apb_pslverr 1 and read data 0, and
+a write then has no effect. A write to a read-only register is ignored without
+an error. The bridge answers within 12 apb_pclk cycles when core_clk runs.
+
+2 Registers
+===========
+
+Registers are in the core clock domain, are cleared by the core reset, and
+hold their values through an APB reset. The address map is given below.
+
+========  ==============  ====  =============  ===========================================
+address   name            type  reset          function
+========  ==============  ====  =============  ===========================================
+0x000     ID              RO    0x4E54_5201    block identity and version
+0x004     CONTROL         RW    0x0000_0001    bit 0 trace enable, bit 1 tracker enable
+                                               (reset 0, see 2.2)
+0x008     IDLE_CYCLES     RW    0x0000_0040    bits 15:0, idle time before a partly
+                                               filled word is closed
+0x00C     STATUS          RO                   bit 0 dictionary epoch, bit 1 trace side
+                                               in reset, bit 2 loss pending
+0x010     TIME_LOAD_LO    RW    0              low 32 bits of the time to load
+0x014     TIME_LOAD_HI    RW    0              bits 15:0, high 16 bits; a write loads
+                                               the timestamp counter
+0x018     TIME_LO         RO                   timestamp counter, bits 31:0
+0x01C     TIME_HI         RO                   timestamp counter, bits 47:32
+0x100+    RULE registers                       eight rules, 0x20 apart (2.1)
+0x200+    COUNT registers RO    0              counters, 4 apart (2.3)
+========  ==============  ====  =============  ===========================================
+
+CONTROL bit 1 resets to 1, so CONTROL reads 0x0000_0003 after reset. With
+trace enable 0 no slot passes the filter. With tracker enable 0 the tracker
+neither allocates nor looks up. TIME_HI and TIME_LO are read in that order: a
+read of TIME_HI captures the whole counter, and TIME_LO returns the captured
+low half.
+
+2.1 Rules
+---------
+
+Rule r (0 to 7) has the registers below at 0x100 + 0x20 r. A slot passes the
+filter when trace enable is 1 and at least one enabled rule matches it. A rule
+matches a slot when all of these hold: the slot's tap is enabled in the rule;
+(requester ID AND mask) equals (rule requester AND mask); the type mask has
+the bit of the slot's type class set; and, only for a TLP that carries an
+address, base <= address <= limit, unsigned. After reset rule 0 passes every
+TLP and rules 1 to 7 are disabled.
+
+======  =============  ====  ===========  ==========================================
+offset  name           type  reset r=0    function
+======  =============  ====  ===========  ==========================================
+0x00    RULE_CTRL      RW    0x0000_0007  bit 0 enable, bit 1 receive tap, bit 2
+                                          transmit tap (other rules reset to 0)
+0x04    RULE_REQ       RW    0            bits 15:0 requester ID, bits 31:16 mask
+0x08    RULE_TYPES     RW    0x0000_FFFF  bit c set passes type class c (others 0)
+0x0C    RULE_BASE_LO   RW    0            address window base, bits 31:0
+0x10    RULE_BASE_HI   RW    0            address window base, bits 63:32
+0x14    RULE_LIMIT_LO  RW    0xFFFF_FFFF  limit, bits 31:0 (others 0)
+0x18    RULE_LIMIT_HI  RW    0xFFFF_FFFF  limit, bits 63:32 (others 0)
+======  =============  ====  ===========  ==========================================
+
+A rule write takes effect for every slot that reaches the filter's first stage
+from the core cycle after the write is performed. Slots of one cycle always
+see one consistent set of rule registers. A rule is changed by several writes,
+so software disables it first when the intermediate states matter.
+
+2.3 Counters
+------------
+
+The counters are 32 bits, wrap at 2^32, and are cleared by the core reset. A
+read returns the value of one core cycle: increments of the cycles before that
+one are included, and later ones are not.
+
+========  =================  =============================================================
+address   name               counts
+========  =================  =============================================================
+0x200     RX_SLOTS           valid receive-tap slots
+0x204     TX_SLOTS           valid transmit-tap slots
+0x208     PASSED_SLOTS       slots that passed the filter
+0x20C     HEADER_RECORDS     header records written to the trace FIFO
+0x210     LATENCY_RECORDS    latency records written to the trace FIFO
+0x214     LOST_RECORDS       records discarded by the packer (2.4)
+0x218     WORDS_WRITTEN      words written to the trace FIFO
+0x21C     LOST_WORDS         words that found the FIFO full or the trace side in reset
+0x220     COMPLETIONS        completions checked by the tracker
+0x224     BYTE_ERRORS        completions whose Byte Count did not match
+0x228     UNEXPECTED         completions that found no entry or a different key
+0x22C     QUEUE_DROPS        allocations and lookups dropped at a full bank queue
+0x230     COLLISIONS         allocations that replaced a valid entry that was not lost
+0x234     RECORD_DROPS       tracker records dropped at a full record queue
+0x238     ERROR_SLOTS        valid slots with a non-zero controller status
+0x23C     PAYLOAD_BYTES      the tap byte counts of the slots that passed the filter
+========  =================  =============================================================
+
+2.4 Loss accounting
+-------------------
+
+A record is lost when the packer discards it. A word is lost when it finds the
+trace FIFO full or the trace side in reset. LOST_RECORDS counts every record of
+a lost word as well as every discarded record, so that the header records that
+reach the trace port equal the passed slots minus the lost header records.
+
+3 Trace format
+==============
+
+3.1 Words and records
+---------------------
+
+The trace is a sequence of 256-bit words. A word holds eight double words:
+double word k is ``trace_data[32k+31:32k]``, and double word 0 is read first.
+Records are one or more double words and never straddle two words. Bits 31 to
+29 of a record's first double word give its kind. A double word of zero is
+padding, and every double word that follows padding in the same word is
+padding as well.
+
+====  ======================  ================================================
+kind  record                  length in double words
+====  ======================  ================================================
+000   padding                 1
+001   header                  3 to 7
+010   time sync               2
+011   latency                 3
+100   loss marker             2
+====  ======================  ================================================
+
+3.2 Header record
+-----------------
+
+A header record describes one slot that passed the filter. Its first three
+double words are always present, followed by the literals that its flags
+announce, in the order requester, address, attributes.
+
+======  =======  ======================================================================
+word    bits     field
+======  =======  ======================================================================
+0       31:29    kind, 001
+0       28       tap, 0 receive, 1 transmit
+0       27       slot
+0       26       requester literal follows
+0       25:24    address: 00 none, 01 dictionary index, 10 literal follows (two words)
+0       23       attribute literal follows
+0       22:21    zero
+0       20:16    requester dictionary index (zero when the literal follows)
+0       15:0     time delta in core cycles
+1       31:24    Fmt and Type
+1       23:14    Tag[9:0]
+1       13:4     Length
+1       3:0      first BE (requests) or {Status, BCM} (completions)
+2       31:27    address dictionary index (zero unless address mode 01)
+2       26:22    attribute dictionary index (zero when the literal follows)
+2       21:0     requests: {last BE, Address[11:2], eight zero bits};
+                 completions: {Byte Count, Lower Address, three zero bits}
+lit     31:16    requester ID
+lit     15:0     completer ID for completions, else zero
+lit     31:0     address bits 63:32 (first address literal)
+lit     31:12    address bits 31:12 (second address literal), bits 11:0 zero
+lit     11:0     attribute value, bits 31:12 zero
+======  =======  ======================================================================
+
+The time delta is the slot's timestamp minus the timestamp of the header
+record before it in the trace. A time sync record precedes a header record
+when the delta would exceed 65,535, when it is the first header record after
+a core reset, and when it is the first header record of a new epoch (3.6).
+The time sync then sets the base, and the header's delta is zero.
+
+The requester dictionary takes the requester ID of requests and of
+completions (double word 2 of a completion header). The address dictionary
+takes address bits 63 to 12 of TLPs that carry an address, 32-bit addresses
+with bits 63 to 32 zero. The attribute dictionary takes the attribute value.
+
+3.3 Time sync record
+--------------------
+
+======  =======  ==========================================
+word    bits     field
+======  =======  ==========================================
+0       31:29    kind, 010
+0       28:16    zero
+0       15:0     timestamp bits 47:32
+1       31:0     timestamp bits 31:0
+======  =======  ==========================================
+
+3.4 Latency record
+------------------
+
+A latency record reports a tracker event for an entry whose request passed the
+filter, or for a completion that passed the filter but found no entry.
+
+======  =======  ==========================================================================
+word    bits     field
+======  =======  ==========================================================================
+0       31:29    kind, 011
+0       28       table, 0 outbound, 1 inbound
+0       27       freed: the entry was freed and the latency is valid
+0       26       mismatch: a Byte Count differed from the remaining count
+0       25       unsuccessful: a completion status was not Successful Completion
+0       24       lost: a lookup of this entry was dropped at a full queue
+0       23       unexpected: no valid entry, or a different key
+0       22       saturated: the latency exceeds the exact range of 3 x 2^26 cycles
+0       21:10    zero
+0       9:0      tag
+1       31:16    requester ID
+1       15:13    zero
+1       12:0     remaining byte count after the completion, 4096 written as 4096
+2       31:0     latency in core cycles, 2^32 - 1 when larger
+======  =======  ==========================================================================
+
+3.5 Loss marker
+---------------
+
+A loss marker is always double word 0 of its word.
+
+======  =======  ==============================================================
+word    bits     field
+======  =======  ==============================================================
+0       31:29    kind, 100
+0       28:16    zero
+0       15:0     words lost since the last written word, 65,535 when more
+1       31:0     records lost since the last written word, saturating
+======  =======  ==============================================================
+
+3.6 Epochs and dictionary state
+-------------------------------
+
+The coder and the decoder each keep three dictionaries of DICT_DEPTH entries,
+all empty after a core reset. The coder handles the passed slots of one core
+cycle in the order receive slot 0, receive slot 1, transmit slot 0, transmit
+slot 1, and each slot sees the inserts of the slots before it. For each of its
+dictionaries a slot either hits (the value is held, its index is sent) or
+misses (the literal is sent and the value is written at the insert pointer,
+which then advances by one, modulo DICT_DEPTH). Two slots of one cycle with one
+new value give a miss for the first and a hit on the new index for the second.
+
+The decoder replays the same rules. It clears its three dictionaries and the
+time base at every loss marker, and the coder clears its own at the same point
+in the record stream. This is arranged by epochs: every loss (a lost record or
+word, and every trace-side reset whether or not a word was lost) clears the
+coder's dictionaries and flips a one-bit epoch. Header and time sync records
+carry the epoch inside the block. Once a loss has happened the packer
+discards, and counts as lost, every header and time sync record of the old
+epoch, including those in its own stages and its partly filled word. The next
+word that is written begins with a loss marker, followed by a time sync
+record before the first header record. A core reset starts a new epoch, so the
+first word after a core reset also begins with a loss marker.
+
+Latency records carry no dictionary index and are not discarded for their
+epoch. A partly filled word that is discarded at a loss is counted as lost
+records, not as a lost word.
+
+3.7 Idle flush
+--------------
+
+When the packer holds a partly filled word and no record has arrived for
+IDLE_CYCLES core cycles, it fills the word with padding and writes it. A
+record therefore reaches the trace port within IDLE_CYCLES + 40 core cycles
+plus 8 trace cycles of its slot, when the FIFO is empty and trace_ready is 1.
+IDLE_CYCLES of 0 writes every partly filled word in the cycle after it was
+started.
+
+4 Tag tracker
+=============
+
+4.1 Tables
+----------
+
+The outbound table is filled by non-posted requests on the transmit tap and
+looked up by completions on the receive tap. The inbound table is filled by
+non-posted requests on the receive tap and looked up by completions on the
+transmit tap. Slots with a non-zero controller status are ignored. Every slot
+is tracked whether it passed the filter or not; an entry keeps its request's
+filter result, and a latency record is written only for an entry that passed,
+or for an unexpected completion that passed.
+
+=========  =======  ======================================  =====================
+table      entries  index                                   key kept in the entry
+=========  =======  ======================================  =====================
+outbound   256      Tag[7:0]; bank Tag[0], row Tag[7:1]     Tag[9:8]
+inbound    512      Tag[8:0] XOR fold(requester); bank      requester, Tag[9]
+                    index[1:0], row index[8:2]
+=========  =======  ======================================  =====================
+
+fold(requester) is requester[8:0] XOR {2'b00, requester[15:9]}. For a given
+requester the index is a one-to-one function of Tag[8:0], so a collision (two
+outstanding requests on one entry) occurs only between requesters, or between
+10-bit tags that differ only in bit 9.
+
+Each entry is 64 bits in its bank's macro.
+
+==========  ============================================  =============================================
+table       bits 63 to 22 (outbound) or 63 to 37          remaining fields
+==========  ============================================  =============================================
+outbound    request time, bits 41:0                       [21:9] remaining bytes, [8:2] lower address,
+                                                          [1:0] Tag[9:8]
+inbound     request time, bits 26:0                       [36:24] remaining bytes, [23:17] lower
+                                                          address, [16] Tag[9], [15:0] requester
+==========  ============================================  =============================================
+
+Each entry also has, in flip-flops, a valid bit, a traced bit (the request's
+filter result), a lost-lookup bit and a lost-allocation bit, and in the
+inbound table a two-bit wrap count.
+
+4.2 Allocation
+--------------
+
+At allocation the entry is written with the request time, the key, the
+request's lower address and the byte count that the request expects:
+
+- MRd, MRdLk: 4 x Length less the disabled leading bytes of the first BE and
+  the disabled trailing bytes of the last BE (PCIe Base Specification, section
+  2.3.1.1); for Length 1 the count follows the first BE alone, and a zero
+  first BE gives 1.
+- IORd, IOWr, CfgRd, CfgWr: 4.
+- FetchAdd, Swap: 4 x Length. CAS: 2 x Length.
+
+The lower address is Address[6:2] followed by the offset of the first enabled
+byte of the first BE (zero for I/O and configuration requests). The valid bit
+is set, the lost bits and the wrap count are cleared, and the traced bit takes
+the request's filter result. An allocation to a valid entry that is not lost
+replaces it and counts as a collision (an outbound tag reused while
+outstanding, or an inbound hash collision). The newest allocation always owns
+the entry: every earlier lookup of that entry still in the tracker's pipeline
+completes its checks and its record but writes nothing back and clears no
+valid bit.
+
+4.3 Completion
+--------------
+
+A completion looks up its entry. It is unexpected when the entry is not valid
+or its key differs; it then writes an unexpected record (if it passed the
+filter), counts, and changes nothing. Otherwise it is checked:
+
+- its Byte Count must equal the entry's remaining count, else it counts as a
+  byte error and the record's mismatch flag is set;
+- it contributes min(Byte Count, 4 x Length - Lower Address[1:0]) bytes, or 0
+  for a completion without data;
+- it is the last when its contribution equals its Byte Count, when it carries
+  no data, or when its status is not Successful Completion;
+- the remaining count becomes its Byte Count less its contribution.
+
+The last completion clears the valid bit and writes a record with freed set
+and the latency. A mismatched completion that is not the last writes a record
+with freed clear. A completion that is neither writes no record. The latency
+is the core cycle in which the last completion is checked (stage T2) less the
+cycle in which the allocation was issued (stage T0); with empty bank queues it
+equals the difference of the two slots' timestamps plus 2.
+
+Two completions of one cycle to one entry are handled as one lookup in slot
+order: the second is checked against the remainder that the first leaves, and
+the lookup writes at most one record, whose flags are the OR of both and
+whose remaining count is the second's. If the first is the last, the second
+is unexpected. The completions of one cycle are ordered before the requests of
+that cycle, receive slots before transmit slots.
+
+In the inbound table the latency is computed from 27 bits of request time and
+the wrap count, which counts (saturating at 3) the timestamp's crossings of a
+multiple of 2^26 while the entry is valid. The latency is exact up to 3 x 2^26
+cycles (201 ms); beyond that the saturated flag is set and the latency field
+holds 3 x 2^26.
+
+4.4 Banks, queues and loss
+--------------------------
+
+Each bank serves one operation per core cycle: an allocation (a write) or a
+lookup (a read, then at most one write-back two cycles later). A write-back
+takes the write port before a waiting allocation. Operations to a bank that
+cannot issue at once wait in the bank's queue of BANK_QUEUE_DEPTH entries
+(8), in arrival order, so no operation overtakes an earlier one to the same
+bank. A completion to an entry whose allocation is still queued is therefore
+matched against that allocation.
+
+An operation that arrives at a full queue is dropped and counted. A dropped
+lookup sets the entry's lost-lookup bit: later completions of the entry skip
+the Byte Count check, the last frees it with the lost flag set, and the next
+allocation replaces it without a collision. A dropped allocation sets the
+valid and lost-allocation bits: later completions of the entry are absorbed
+(no key check, no check, no record), the last of them frees it, and the next
+allocation replaces it without a collision. A drop therefore never produces a
+false byte error. A lost entry whose last completion was itself dropped stays
+valid until the next allocation to it.
+
+Records leave the tracker through one queue for each table (4 entries), at
+most one record per table per cycle. A record that finds its queue full is
+dropped and counted in RECORD_DROPS.
+
+4.5 Lookup pipeline
+-------------------
+
+===== ========================================================================
+stage action
+===== ========================================================================
+T0    arbitration; the read address (lookup) or the entry write (allocation)
+T1    macro read; the read registers take the macro data or a forwarded value
+T2    check, subtract both byte counts, write back, clear valid on the last
+T3    record register
+===== ========================================================================
+
+A read in the cycle of a write to the same address returns the old data, so
+the read registers take the live T2 result of the lookup one cycle ahead when
+it is to the same entry, else the written-back value of the lookup two cycles
+ahead when it is to the same entry, else the macro data. The loop from the
+read registers through T2 back to the read registers and to the macro write
+port has no other register.
+
+5 Resets and clocks
+===================
+
+Each reset input is asserted asynchronously and released through a
+two-stage synchronizer in its own domain. core_rst_n is released
+synchronously to core_clk (input delay 30 to 400 ps), so that exactly two
+core_clk edges separate its rise from the filter's first active cycle. The
+clocks run while a reset is asserted, and a reset is held for at least four
+cycles of its own clock and of core_clk. The other two resets are
+asynchronous.
+
+======  ====================================  ==============================================
+reset   what it clears                        what the other domains see
+======  ====================================  ==============================================
+core    timestamp, filter, coder, tracker     slots presented while it is asserted are
+        valid bits and queues, packer,        dropped in the filter's first stage;
+        registers, counters, FIFO write side  the trace side flushes unread FIFO words,
+                                              keeps a word already presented until it is
+                                              accepted, and the first word after the flush
+                                              begins with a loss marker; APB accesses end
+                                              with PSLVERR and read data 0
+trace   FIFO read side, prefetch buffer,      the core side writes no words and counts them
+        output register; trace_valid is 0     as lost, holds its write pointer at zero, and
+                                              starts a new epoch; the first word after the
+                                              release begins with a loss marker
+APB     the bridge, both halves               core registers keep their values; an access
+                                              whose request has reached the core completes
+                                              there, else it is not performed; apb_pready is
+                                              0 until the bridge leaves reset
+======  ====================================  ==============================================
+
+The slot presented in the first core cycle after core_rst_n rises reaches the
+filter's first stage on its first cycle out of reset and is processed. The
+slot of the last cycle with core_rst_n low is dropped. An APB transfer in the
+first apb_pclk cycle after apb_presetn rises waits with apb_pready 0 and then
+completes. A word taken in the first trace cycle after trace_rst_n rises is
+the first word after the release.
+
+In the ``shift`` mode (test_mode 1, scan_en 1) the three clock ports are driven
+in phase at 100 MHz and the 16 scan chains shift from scan_in to scan_out.
+test_mode holds the three synchronized resets released.
+
+6 Ordering outcomes
+===================
+
+The table below gives the outcome wherever requests can meet on one address or
+resource.
+
+===========================================  ===================================================
+case                                         outcome
+===========================================  ===================================================
+two completions to one entry in one cycle    one lookup, checked in slot order (4.3)
+completion while its allocation is queued    matched against the allocation (4.4)
+tag reused while outstanding                 the new allocation replaces the entry, counts a
+                                             collision; earlier lookups write nothing back
+tag reused two cycles after its last         the new allocation owns the entry; the last
+completion                                   completion's valid clear does not affect it
+inbound collision                            the newest allocation replaces the entry and counts
+                                             a collision; a completion for the older request is
+                                             unexpected
+full bank queue                              the operation is dropped, counted and marked lost
+one value in several slots of one cycle      first slot misses and inserts, later slots hit
+loss between a literal and its first index   the index's record is discarded or follows a loss
+                                             marker, after which the decoder has cleared
+rule written during traffic                  applies from one cycle on, to whole cycles (2.1)
+counter read while it counts                 the value of one cycle (2.3)
+FIFO full                                    the word is lost; a loss marker begins the next
+                                             written word
+reset of one domain, first cycle after       section 5
+===========================================  ===================================================

@@ -1,0 +1,3 @@
+# ------------------------------------------------------------------
+# navelwort_trc.timing.toml  Port drivers, loads and crossings
+# ------------------------------------------------------------------
