@@ -489,10 +489,13 @@ is unexpected. The completions of one cycle are ordered before the requests of
 that cycle, receive slots before transmit slots.
 
 In the inbound table the latency is computed from 27 bits of request time and
-the wrap count, which counts (saturating at 3) the timestamp's crossings of a
-multiple of 2^26 while the entry is valid. The latency is exact up to 3 x 2^26
-cycles (201 ms); beyond that the saturated flag is set and the latency field
-holds 3 x 2^26.
+the wrap count. The wrap count of every valid entry advances, saturating at 3,
+in each core cycle in which bit 26 of the time differs from its value in the
+cycle before. With the 27-bit difference L, the latency is L for a count of 0
+or 1, L + 2^27 for a count of 2 when L is below 2^26 (else L), and for a count
+of 3 the saturated flag is set and the latency field holds 3 x 2^26. The
+latency is thus exact up to 3 x 2^26 cycles (201 ms). The outbound table keeps
+42 bits of request time and needs no wrap count.
 
 4.4 Banks, queues and loss
 --------------------------
