@@ -151,8 +151,7 @@ hold their values through an APB reset. The address map is given below.
 address   name            type  reset          function
 ========  ==============  ====  =============  ===========================================
 0x000     ID              RO    0x4E54_5201    block identity and version
-0x004     CONTROL         RW    0x0000_0001    bit 0 trace enable, bit 1 tracker enable
-                                               (reset 0, see 2.2)
+0x004     CONTROL         RW    0x0000_0003    bit 0 trace enable, bit 1 tracker enable
 0x008     IDLE_CYCLES     RW    0x0000_0040    bits 15:0, idle time before a partly
                                                filled word is closed
 0x00C     STATUS          RO                   bit 0 dictionary epoch, bit 1 trace side
@@ -165,12 +164,6 @@ address   name            type  reset          function
 0x100+    RULE registers                       eight rules, 0x20 apart (2.1)
 0x200+    COUNT registers RO    0              counters, 4 apart (2.3)
 ========  ==============  ====  =============  ===========================================
-
-CONTROL bit 1 resets to 1, so CONTROL reads 0x0000_0003 after reset. With
-trace enable 0 no slot passes the filter. With tracker enable 0 the tracker
-neither allocates nor looks up. TIME_HI and TIME_LO are read in that order: a
-read of TIME_HI captures the whole counter, and TIME_LO returns the captured
-low half.
 
 2.1 Rules
 ---------
@@ -200,6 +193,14 @@ A rule write takes effect for every slot that reaches the filter's first stage
 from the core cycle after the write is performed. Slots of one cycle always
 see one consistent set of rule registers. A rule is changed by several writes,
 so software disables it first when the intermediate states matter.
+
+2.2 Control and time
+--------------------
+
+With trace enable 0 no slot passes the filter. With tracker enable 0 the
+tracker neither allocates nor looks up. TIME_HI and TIME_LO are read in that order: a
+read of TIME_HI captures the whole counter, and TIME_LO returns the captured
+low half.
 
 2.3 Counters
 ------------

@@ -1,0 +1,153 @@
+.. ----------------------------------------------------------------------
+.. design_review.rst  Review findings, fixes and covering tests
+.. ----------------------------------------------------------------------
+
+===========================
+Navelwort-TRC design review
+===========================
+
+The plan was reviewed before design work against the block's requirements
+alone, by working concrete cases through it: area and pins against the
+floorplan, timing budgets across boundaries and corners, the clock and power
+plans, and the design's own hazards. Each finding has a case that fails. The
+plan was fixed before the RTL, and the fixed plan was reviewed again, which
+gave S1 to S6.
+
+1 Findings
+==========
+
+The findings are listed below with the test or run that covers each. Runs
+named ``+test=...`` are testbench runs, ``make model`` runs the two Murphi
+models and ``make model-test`` the reference model's tests. A row whose
+covering run does not exist yet is open.
+
+===  ================================  ========  ========================================  ============================
+id   failing case                      severity  fix or reason for none                    covered by
+===  ================================  ========  ========================================  ============================
+R1   with trace_ready registered, the  high      trace_ready drives the output register's  +test=ready_random,
+     ready pattern 0, 1, 1, 0, 1                 load select in the same cycle, with a     +test=workload
+     sends one word twice and skips              two-word prefetch buffer behind it
+     the next, and the only safe
+     variant drains 50%
+R2   the word holding a new literal    high      every loss clears the three dictionaries  +test=overflow,
+     is lost, a later record sends               and flips the epoch, old-epoch records    make model-test
+     its index, and the decoder's                are discarded, and a loss marker and a
+     dictionaries and time base stay             time sync record follow
+     out of step
+R3   byte accounting from the tap's    high      the entry stores the Byte Count that      +test=byte_accounting
+     payload count never finishes a              PCIe expects, and each completion is
+     1-byte read, a configuration                checked and counted by the PCIe rules,
+     write, or a UR or CAS completion            the second of a cycle against the
+                                                 first's remainder
+R4   a slot in the first cycles after  high      the capture stages carry no reset, and    +test=core_reset,
+     core_rst_n rises is cleared, and            the bridge starts on psel and penable,    +test=trace_reset,
+     an APB transfer whose setup                 holds apb_pready low in reset and         +test=apb_reset
+     phase fell in reset hangs                   answers errors itself
+R5   an early offset cannot be built   high      early groups move their sinks upstream,   clock report of the first
+     by adding buffers, and a late               late groups get delay cells on leaf       clock-tree run, open until
+     group pushes the latency past               nets, and insertion delay is the mean     that run exists
+     350 ps                                      over the registers outside the groups
+R6   with the tracker behind the       medium    the tracker takes all slots with their    +test=byte_accounting
+     filter, completions fail an                 literal fields beside the coder, an
+     address rule and the requester              entry keeps its filter result, and
+     ID arrives encoded                          address windows apply only to TLPs with
+                                                 an address
+R7   a partly filled word never        medium    the packer closes the word with padding   +test=registers
+     leaves on a quiet link                      after IDLE_CYCLES (64 at reset)
+R8   a lookup dropped at a full bank   medium    the drop sets a lost-lookup bit, and the  +test=queue_drop
+     queue gives a false byte error              lost entry skips the check and is freed
+     and a stuck entry                           by its last completion
+R9   18 bits of request time wrap at   medium    the inbound index is hashed on the        +test=long_latency,
+     262 us                                      requester, which leaves 27 bits of time   make model-test
+R10  one offset cannot lie within 15   medium    each group's plan gives its offset per    clock report of the first
+     ps of a single planned value at             corner, and hold-driven offsets are       clock-tree run, open until
+     both SS and FF                              sized at FF                               that run exists
+R11  placed growth near 1.2 puts       medium    the growth is measured at the first       cell-count table of the
+     DICT_DEPTH 16 at about 54,000               placement with scan, and DICT_DEPTH is    first synthesis and
+     cells                                       set from it                               placement in runs/, open
+                                                                                           until those runs exist
+R12  a tag reused within two cycles    medium    operations keep arrival order per bank,   make model (tracker_pipeline),
+     of its last completion loses its            and a completion does not clear a valid   +test=collision
+     new valid bit                               bit set by a younger allocation
+S1   a trace reset with nothing lost   high      every cause of a loss marker, trace       +test=trace_reset,
+     clears the decoder's                        reset included, flips the epoch and       +test=overflow,
+     dictionaries but not the                    clears the dictionaries, and the packer   make model-test
+     coder's, and old-epoch records              discards old-epoch records in its stages
+     inside the packer escape the                and its partly filled word
+     discard
+S2   a dropped allocation leaves a     medium    a dropped allocation sets valid and       +test=queue_drop,
+     stale entry with a wrong latency            lost-allocation, its completions are      make model (tracker_messages)
+     or a false key mismatch, and a              absorbed without a check or a record,
+     lost entry whose last completion            and the next allocation replaces any
+     is dropped is never freed                   lost entry
+S3   an inbound collision has no       medium    the newest allocation replaces the        +test=collision
+     defined outcome                             entry, cancels older write-backs and
+                                                 counts a collision, and an unmatched
+                                                 completion gives an unexpected record,
+                                                 not a byte error
+S4   27 bits of inbound time wrap at   medium    a two-bit saturating wrap count per       +test=long_latency,
+     134 ms, inside the PCIe                     inbound entry makes latency exact to      make model-test
+     completion timeout ranges                   3 x 2^26 cycles (201 ms), with a
+                                                 saturated flag beyond
+S5   four-entry bank queues drop       high      depth raised to 8, but no practical       open, +test=queue_drop
+     completions at two completions              depth removes drops at critical load, so  covers the recovery
+     per cycle                                   it stays open as a weakness
+S6   first-slot acceptance after a     high      core_rst_n is released synchronously to   sign-off timing of the func
+     core reset rests on a release               core_clk with input delays of 30 and      mode, +test=core_reset
+     edge that timing does not check             400 ps, and recovery and removal are
+                                                 checked at its synchronizer
+===  ================================  ========  ========================================  ============================
+
+2 Second review
+===============
+
+S1. The decoder clears its dictionaries at every loss marker. A trace reset
+with no word lost still puts a loss marker at the head of the next word, but
+the coder cleared its dictionaries only on a drop, so the next index pointed
+at a value that the decoder no longer held. Records coded before a loss and
+still held in the packer's stages or its partly filled word also reached the
+trace after the marker. Every cause of a loss marker now starts a new epoch,
+and the packer discards old-epoch records wherever it holds them (interface
+specification, section 3.6).
+
+S2. A dropped allocation left the entry as it was. A stale valid entry then
+gave the new request's completions a wrong latency, and an empty or foreign
+entry made them fail the key check. A lost entry whose last completion was
+itself dropped stayed valid for good. A dropped allocation now sets valid and
+lost-allocation, its completions are absorbed, and the next allocation to any
+lost entry replaces it without counting a collision (interface
+specification, section 4.4).
+
+S3. Two requesters whose requests hash to one inbound entry both allocate
+it, and the plan gave no owner, no rule for the older request's write-backs
+in flight and no outcome for its completions. The newest allocation now owns
+the entry, earlier lookups in the pipeline write nothing back, a collision is
+counted, and a completion of the older request is reported as unexpected
+(interface specification, sections 4.2 and 6).
+
+S4. With 27 bits of time at 1 GHz the inbound latency wraps at 134 ms, and a
+PCIe completion timeout can be set longer than that, so a late completion
+would report a short latency. A two-bit wrap count in flip-flops extends the
+exact range to 201 ms and flags anything longer as saturated (interface
+specification, section 4.3).
+
+S5. At two completions per cycle with random tags each outbound bank is at
+critical load, and a four-entry queue drops about 5% of lookups. Depth 8
+brings that to 2.8%, and the rate falls only as 1/(4(D + 1)) (Navelwort-TRC
+specification, section 6). Drops are counted and recovered, and the finding
+stays open as a weakness against checking every completion.
+
+S6. The capture stages carry no reset, and the first slot after a core reset
+is taken only when two core_clk edges separate the release of core_rst_n from
+the filter's first active cycle. An asynchronous release can resolve on
+either edge, and no timing check covered it. core_rst_n is now released
+synchronously to core_clk, and sign-off checks recovery and removal at its
+synchronizer in the func mode.
+
+3 Open rows
+===========
+
+R5 and R10 stay open until the first clock-tree run gives its clock report
+with each group's planned and achieved offset per corner. R11 stays open
+until the first synthesis and the first placement with scan give their cell
+counts in the run table. S5 stays open as a known weakness of the design.

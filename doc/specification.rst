@@ -1,0 +1,646 @@
+.. ----------------------------------------------------------------------
+.. specification.rst  Block specification, floorplan and clocking
+.. ----------------------------------------------------------------------
+
+===========================
+Navelwort-TRC specification
+===========================
+
+1 Design
+========
+
+Navelwort-TRC records the PCIe transactions of one x16 Gen5 root port as a
+compressed trace. Each core cycle it takes up to four TLP headers, two from
+the controller's receive tap and two from its transmit tap, and gives each a
+48-bit timestamp. Eight rules select the headers to be traced, and three
+small dictionaries replace the requester ID, the upper address bits and the
+attributes of a selected header with an index when the value was seen
+recently. In parallel, a tag tracker follows each non-posted request until
+its last completion, checks each completion's byte count and reports the
+latency. The resulting header, latency, time sync and loss records are packed
+into 256-bit words, which cross to the trace clock in a 64-word FIFO and
+leave by valid/ready to the debug trace funnel. Rules, control and counters
+are reached over a 32-bit APB. The taps carry no backpressure, and whatever
+the block cannot keep is counted and marked in the trace.
+
+The block is one flat level with the top module ``navelwort_trc``,
+implemented in ASAP7 at 1.0 GHz with about 48,000 placed cells and ten
+two-port register-file macros. A flat level keeps the tracker's scheduled
+clock groups in one tree and leaves no timing or IR budget to split between
+levels.
+
+The RTL has two parameters.
+
+================  =======  ====================================================
+parameter         value    function
+================  =======  ====================================================
+DICT_DEPTH        16       entries in each dictionary, 8 to 32 (section 8)
+BANK_QUEUE_DEPTH  8        entries in each tag-table bank queue (section 6)
+================  =======  ====================================================
+
+2 Interfaces
+============
+
+The ports, registers, trace format and ordering rules are specified in the
+Navelwort-TRC interface specification, which is the reference for
+verification. The receive and transmit taps each present two headers per
+core cycle without backpressure (section 1.1). The trace port drains one
+256-bit word per trace_clk cycle by valid/ready (sections 1.2 and 3). The
+APB port is a 32-bit AMBA APB slave with PREADY and PSLVERR (sections 1.3
+and 2). The tracker is specified in section 4 and the scan ports in section
+5, and section 6 gives the outcome wherever requests meet on one resource.
+
+3 Clocks, resets and modes
+==========================
+
+3.1 Clocks
+----------
+
+The block has three clocks, which are unrelated in the functional mode.
+
+=========  ============  =========  ========  ==================  =================
+clock      source        frequency  period    setup uncertainty   hold uncertainty
+=========  ============  =========  ========  ==================  =================
+core_clk   controller    1.0 GHz    1.000 ns  30 ps               8 ps
+trace_clk  trace fabric  800 MHz    1.250 ns  25 ps               8 ps
+apb_pclk   system APB    100 MHz    10.0 ns   300 ps              8 ps
+=========  ============  =========  ========  ==================  =================
+
+The trace FIFO's Gray-coded pointers cross through two-stage synchronizers.
+The APB bridge crosses by a request toggle into core_clk and an acknowledge
+toggle into apb_pclk, which qualify the held address and data. The reset
+state of each domain crosses into the domains that depend on it. Each
+crossing is bounded by a maximum delay without clock latency, with its hold
+check removed, to one period of the receiving clock. The Gray-coded pointers
+are bounded to 1.0 ns, one core_clk period, in both directions, which keeps
+at most one pointer bit in flight. No clock groups or full false paths are
+used.
+
+3.2 Resets
+----------
+
+Each reset input is asserted asynchronously and released through a
+two-stage synchronizer in its own domain, and then drives synchronous resets,
+because ASAP7 has no scan flop with an asynchronous reset. The synchronizer
+flops stay out of the scan chains. The APB reset has a second synchronizer
+in core_clk for the bridge's core-clock half.
+
+=============  ===========  ==================================  ================================
+reset          domain       release                             timing check
+=============  ===========  ==================================  ================================
+core_rst_n     core_clk     synchronous, 30 to 400 ps after a   recovery and removal at its
+                            core_clk edge                       synchronizer, func mode
+trace_rst_n    trace_clk    asynchronous                        bounded delay only
+apb_presetn    apb_pclk     asynchronous                        bounded delay only
+=============  ===========  ==================================  ================================
+
+A reset of one domain alone clears that domain's logic while the other
+domains go on, and the outcome at each port is given in the interface
+specification, section 5. No port accepts a transfer while the logic behind
+it is in reset. The clocks run while a reset is asserted, and each reset is
+held for at least four cycles of its own clock and of core_clk.
+
+The core reset is released synchronously by decision. The two capture
+stages carry no reset, and the slot presented in the first core cycle after
+core_rst_n rises must reach the filter's first stage on that stage's first
+cycle out of reset, while the slot of the last cycle in reset is dropped.
+This holds only when two core_clk edges separate the rise of core_rst_n from
+the release of its synchronizer, which an asynchronous release cannot
+guarantee. core_rst_n is therefore specified with an input delay of 30 to
+400 ps against core_clk, as for the receive tap, and its release is timed.
+The trace and APB resets stay asynchronous, because a release one cycle late
+is absorbed by the trace port's valid/ready and by the APB bridge, which holds
+apb_pready low in reset and completes a transfer started in the first cycle
+after release.
+
+3.3 Modes
+---------
+
+The block has two modes, func and shift, each with its own constraints. In
+func, test_mode and scan_en are 0 and the clocks are those of section 3.1.
+In shift, both are 1, and the three clock ports are driven in phase at
+100 MHz and timed as one synchronous 10 ns source with the uncertainties of
+section 3.1. test_mode then holds the three synchronized resets released.
+
+4 Units and pipeline
+====================
+
+The core pipeline has the units below, in data-flow order. Each unit is one
+or more modules named ``trc_*``, one module per file.
+
+================  ==============  ======  ==============================================
+unit              module          stages  function
+================  ==============  ======  ==============================================
+capture           trc_capture     2       registers the four slots at the ports, adds
+                                          the timestamp, decodes the fields
+filter            trc_filter      2       eight rules on all four slots, compares in the
+                                          first stage and combines in the second
+dictionary coder  trc_dict        2       three dictionaries of DICT_DEPTH entries, FIFO
+                                          replacement, header records
+tag tracker       trc_tracker     4       outbound and inbound tables, allocation,
+                                          completion check, latency records
+packer            trc_packer      3       records into 256-bit words, at most one word
+                                          per core cycle
+trace FIFO        trc_trace_fifo          64 words in four macros, two-word prefetch
+                                          buffer and output register on trace_clk
+APB registers     trc_apb_regs            APB slave, bridge to core_clk, rules, control
+                                          and counters
+================  ==============  ======  ==============================================
+
+The dictionaries are updated in slot order within a cycle: receive slot 0,
+receive slot 1, transmit slot 0, transmit slot 1. A slot sees the inserts of
+the slots before it, and the decoder replays the same order.
+
+The tracker takes all slots from the filter's output stage, whether they
+passed or not, with their literal fields and filter results. It works beside
+the coder, so that completions reach it whatever the rules select, and it
+sees requester IDs before the coder replaces them. An entry keeps its
+request's filter result, which decides whether its latency record is traced.
+
+The tracker's lookup pipeline has four stages, T0 to T3 (interface
+specification, section 4.5). Its update loop from the read registers through
+the T2 check back to the read registers and the macro write port cannot take
+another stage, and it is the block's critical loop (section 13.2).
+
+5 Trace format and throughput
+=============================
+
+5.1 Format
+----------
+
+The trace is a sequence of 256-bit words of eight double words (DW), and a
+record does not straddle two words. Header records take 3 to 7 DW, latency
+records 3, time sync records and loss markers 2. A loss marker begins a word
+and is followed by a time sync record, at which the decoder clears its
+dictionaries and time base. A partly filled word is closed with padding after
+IDLE_CYCLES core cycles without a record (64 at reset), so that the last
+transaction before a hang reaches the trace port. The formats are given in
+the interface specification, section 3.
+
+5.2 Rates
+---------
+
+The taps can present more than the trace port drains. The rates below
+assume four slots in each core cycle and are given in DW per nanosecond,
+which is one core cycle.
+
+=========================================================  ===================
+quantity                                                   DW per ns
+=========================================================  ===================
+header records, four slots of 3 to 7 DW                    12 to 28
+latency records, at most one per table, 3 DW each          up to 6
+packer output, one 256-bit word per core cycle             8
+trace drain, one 256-bit word per 1.25 ns trace cycle      6.4
+=========================================================  ===================
+
+The trace drain of 6.4 DW per ns carries at most 6.4 / 3 = 2.1 headers per ns
+when all fields hit their dictionaries, and 6.4 / 7 = 0.9 headers per ns
+when all are literals. That is 53% and 23% of the four headers per core
+cycle that the taps can present, before any latency or time sync record.
+Loss is therefore a normal outcome under sustained load, and the design
+counts and marks it instead of treating it as an error. The FIFO absorbs
+bursts. At the packer's rate of one word per core cycle against 0.8 words
+drained, it fills from empty in 64 / 0.2 = 320 core cycles.
+
+5.3 Loss model
+--------------
+
+Records and words are lost at the points below. Each loss is counted, and
+the losses in the packer and the FIFO start a new epoch (interface
+specification, sections 2.4 and 3.6).
+
+====================  ========================================  ============  ========================
+point                 what is lost                              counter       mark in the trace
+====================  ========================================  ============  ========================
+packer                records that it cannot place, and         LOST_RECORDS  loss marker, new epoch
+                      records of the old epoch after a loss
+trace FIFO            a word that finds the FIFO full or the    LOST_WORDS    loss marker, new epoch
+                      trace side in reset
+tracker bank queue    an allocation or a lookup                 QUEUE_DROPS   lost flag in the entry's
+                                                                              latency record
+tracker record queue  a latency record                          RECORD_DROPS  none
+====================  ========================================  ============  ========================
+
+A trace reset also starts a new epoch when no word was lost, because the
+decoder clears its dictionaries at the loss marker that follows it. Latency
+records carry no dictionary index and are not discarded for their epoch.
+
+5.4 Throughput figure
+---------------------
+
+The throughput figure ``trace_drain_pct`` is the number of words accepted on
+the trace port per trace_clk cycle, in percent, over a window in which
+trace_ready is 1 and the FIFO does not run empty. The target is 100.
+trace_ready drives the output register's load select in the same cycle, and
+a two-word prefetch buffer hides the macros' read latency, so that a word is
+neither repeated nor skipped. The figure is set by the sustained workload
+run (``+test=workload``), which prints it as ``FIGURE trace_drain_pct``.
+
+6 Tracker capacity and queue depth
+==================================
+
+Each tag-table bank serves one operation per core cycle, an allocation or a
+lookup. The outbound table receives up to two lookups (receive-tap
+completions) and two allocations (transmit-tap requests) per cycle over its
+two banks, and tag bit 0 selects the bank. At two completions per cycle with
+random tags, a bank receives 0, 1 or 2 lookups per cycle with probabilities
+1/4, 1/2 and 1/4. That is one lookup per cycle on average against a service
+of one, and the bank is at critical load before any allocation is counted.
+
+At critical load the queue occupancy is a balanced random walk between empty
+and full. For a depth D it is full in about 1/(D + 1) of the cycles. One
+lookup is dropped when two arrive at a full queue, in a quarter of those
+cycles, and with one arrival per cycle on average the drop rate is about
+1/(4(D + 1)) of lookups.
+
+=====  ================
+depth  lookups dropped
+=====  ================
+4      5.0%
+8      2.8%
+16     1.5%
+64     0.4%
+=====  ================
+
+The rate falls only as 1/D, so no practical depth removes drops at critical
+load. With all tags even, one bank receives both completions of each cycle,
+its queue fills after D cycles, and half of the completions after that are
+dropped. The inbound table spreads the transmit tap's two completions per
+cycle over four banks, which is half load, and the same model gives about
+3 x 10^-9 of lookups dropped at depth 8.
+
+The design takes a depth of 8 (BANK_QUEUE_DEPTH). Each drop is counted in
+QUEUE_DROPS, the entry is marked lost, and the tracker recovers as the
+interface specification, section 4.4, states, without a false byte error. A
+lost entry whose last completion was also dropped stays valid until the next
+allocation to it. The unchecked completions remain an open weakness
+(section 15).
+
+The inbound table's 27 bits of request time and two-bit wrap count make its
+latency exact up to 3 x 2^26 cycles (201 ms), and a longer one is flagged as
+saturated. The outbound table keeps 42 bits.
+
+7 Memories
+==========
+
+The ten macros are the platform's two-port register files. Each stands
+behind a project wrapper and is simulated with a model written for the
+project, because the platform's simulation model has other ports.
+
+====================  =====  ==================  =============  ============  ========  ======================
+use                   count  macro               wrapper        size (um)     um2 each  clocks
+====================  =====  ==================  =============  ============  ========  ======================
+outbound tag table    2      fakeregfile_128x64  trc_sram_tag   8.36 x 33.60  280.90    core_clk on both ports
+inbound tag table     4      fakeregfile_128x64  trc_sram_tag   8.36 x 33.60  280.90    core_clk on both ports
+trace FIFO            4      fakeregfile_64x64   trc_sram_fifo  8.36 x 28.00  234.08    wclk core_clk,
+                                                                                        rclk trace_clk
+====================  =====  ==================  =============  ============  ========  ======================
+
+The macros take 6 x 280.90 + 4 x 234.08 = 2,621.7 um2. Each 256-bit FIFO word
+is spread over the four FIFO macros, 64 bits in each. The signal pins of
+each macro lie on its west edge in M4.
+
+The macros' Liberty has a typical corner only, with 218 ps clock to output
+and 50 ps setup and hold. Sign-off therefore derates the macro instances by
+10%, which gives 240 ps clock to output and 55 ps setup and hold at all
+corners. Every figure that rests on these models is an estimate, which
+includes the timing of each path to or from a macro and the static IR drop.
+Clock gates and synchronizers also stand behind wrappers (trc_clock_gate on
+ICGx1, trc_sync, trc_reset_sync).
+
+8 Size plan
+===========
+
+The plan below counts synthesized cells with scan, at DICT_DEPTH 16.
+
+==================================  ======
+unit                                cells
+==================================  ======
+capture                             3,000
+filter                              11,000
+dictionary coder                    10,000
+tag tracker                         8,000
+packer                              8,000
+trace FIFO control and crossings    1,500
+APB registers and counters          3,500
+total                               45,000
+==================================  ======
+
+About 12,800 of these cells are flops. Placement adds port buffers (about
+960), the clock tree (about 600), hold buffers in the shift mode (about one
+per four flops) and hold buffers at the macro inputs. Placed cells are
+therefore expected at about 1.2 times the synthesized count, or about
+54,000 at DICT_DEPTH 16, above the planned 48,000.
+
+DICT_DEPTH is the sizing parameter, with 8 to 32 entries allowed. The coder
+grows roughly with the depth at about 10,000 / 16 = 625 synthesized cells per
+entry, or 750 placed. Removing the 6,000 excess placed cells takes about
+eight entries, and part of the coder does not scale with depth, which points
+to a depth of 8 to 12. The cells are counted at the first synthesis, the
+growth factor is measured at the first placement with scan, and DICT_DEPTH
+is then set to bring the placed standard cells nearest 48,000. The count,
+the factor and the depth are set by those runs.
+
+9 Floorplan
+===========
+
+9.1 Outline
+-----------
+
+The outline is a 2:1 rectangle with the long side north, sized for a
+starting utilization of 52%, counted as cell and macro area over core area.
+With about 7,000 um2 of cells after synthesis with scan and 2,621.7 um2 of
+macros, the core size follows::
+
+    core area  = (7,000 + 2,621.7) / 0.52 = 18,500 um2
+    height     = sqrt(18,500 / 2)          =  96.2 um
+    width      = 2 x 96.2                  = 192.4 um
+
+Rounded to the placement rows, the core is 192.24 by 96.12 um (356 rows of
+0.27 um) inside a 2:1 die of 200.88 by 100.44 um, which leaves a margin of
+4.32 um at the east and west and 2.16 um at the north and south.
+
+The 12,800 scan flops alone take about 4,670 um2 (0.3645 um2 for an SDFHx1),
+so the cell area rests mostly on the flop count. The first synthesis fixes
+the cell area, and the outline is frozen with the RTL.
+
+9.2 Placement
+-------------
+
+The data flow runs from the north edge down to the tracker and back up to
+the trace port in the north-east. The capture registers lie in a band under
+their pins, the filter under the two taps, the coder in the centre, the
+packer in the centre-east and the APB registers at the west edge.
+
+The macros are placed as listed below. All macros sit flush with the
+south edge, and the east FIFO column also with the east edge. A gap beside a
+macro is either zero or at least 14 um, so that each row gets its taps.
+
+==========================  =========================================  ============  ============
+macros                      position                                   orientation   pins face
+==========================  =========================================  ============  ============
+inbound banks 0 and 1       south edge, first pair from the west       R0 and MY     outward
+inbound banks 2 and 3       south edge, second pair                    R0 and MY     outward
+outbound banks 0 and 1      south edge, third pair                     R0 and MY     outward
+trace FIFO, four macros     two columns of two, flush with the         R0            west
+                            south-east corner
+==========================  =========================================  ============  ============
+
+The tag-table pairs stand back to back, and their pins face 15 um channels
+that hold the read registers and the update logic. With a channel at each
+side of each pair, shared between neighbours, the south row takes
+6 x 8.36 + 4 x 15 = 110.2 um. The two FIFO columns with the 15 um channel
+between them take 8.36 + 15 + 8.36 = 31.7 um, and their pins face west
+toward the packer. Together they use 141.9 um of the 192.24 um south edge.
+The tag macros rise 33.6 um and the FIFO columns 56.0 um into the 96.12 um
+height.
+
+9.3 Pins
+--------
+
+The pins of the taps and the trace port lie on the north edge, where the
+block abuts the controller, in the controller's order from west to east
+given below. Within a tap, slot 0 (valid, header bits 0 to 127, byte count,
+status) comes before slot 1.
+
+=======================================================  ======
+group, west to east                                      pins
+=======================================================  ======
+receive tap, 2 x (1 + 128 + 13 + 4)                      292
+core_clk, core_rst_n                                     2
+transmit tap                                             292
+trace_clk, trace_rst_n                                   2
+trace_valid, trace_ready, trace_data bits 0 to 255       258
+north edge                                               846
+=======================================================  ======
+
+The APB ports, apb_pclk, apb_presetn and the test ports (117 pins) lie on the
+west edge. The south and east edges have no pins.
+
+The 846 north pins are spread over about 190 um, the width of the core under
+them, which gives a pitch of 0.225 um. They alternate between M5 and M7, so each layer has a pin
+every 0.45 um, which is 9.4 M5 tracks (48 nm) or 7.0 M7 tracks (64 nm). On M5
+alone the pitch would be 4.7 tracks. Alternating leaves most M5 tracks under
+the edge to the capture band's routes and the M5 power straps.
+
+10 Clock trees and scheduled groups
+===================================
+
+Each clock has its own tree, built on M5 and M6 with the clock wire model of
+M5. The insertion delay is the mean latency from the clock port to the
+registers outside the scheduled groups. It is at most 350 ps on core_clk and
+trace_clk at the slow corner, and the skew among those registers is at most
+80 ps. The clock tree tool puts macro clock pins on a tree of their own by
+default. They are moved onto the register tree instead, so that the FIFO
+macros are balanced with the registers around them.
+
+The tag tracker has four scheduled groups. Each is clocked at a planned
+offset from the nominal latency, with a written reason.
+
+=======================  ================================================
+group                    sinks
+=======================  ================================================
+outbound macro clocks    clock pins of the two outbound macros
+inbound macro clocks     clock pins of the four inbound macros
+outbound read registers  read and forward registers of the outbound banks
+inbound read registers   read and forward registers of the inbound banks
+=======================  ================================================
+
+An early macro group eases the read path and macro input hold and costs the
+write path. An early read-register group eases the write path and costs the
+read path (section 13.2). The offsets follow these rules:
+
+- Each offset lies within 120 ps of the nominal latency, early or late.
+- Each group's plan states its offset at each corner from the chain that
+  builds it, because a buffer chain's delay at FF is about 0.5 to 0.6 of its
+  delay at SS.
+- Each offset is achieved within 15 ps of its plan at each corner.
+- An offset set by hold is sized at the fast corner, where the macros' 55 ps
+  derated hold binds.
+- An early group is built by moving its sinks to an upstream net of the tree
+  and trimming with delay cells, and a late group by delay cells on its leaf
+  nets, ahead of timing repair.
+- A late group's latency is reported beside the insertion delay and is not
+  part of it.
+
+The offsets are planned from placed timing of the read path, the write path
+and macro input hold in the first clock-tree run. That run sets their values,
+and its clock report gives insertion delay, skew and each group's planned
+and achieved offset per corner.
+
+11 Scan
+=======
+
+The block has 16 scan chains, and the longest is at most 10% longer than the
+shortest. With about 12,800 flops a chain holds about 800, so chains may
+differ by about 80 flops.
+
+The flow swaps each flop for an SDFH scan flop and stitches the chains by
+location with a script of the project, because the stock scan insertion adds
+no lockup latches. A chain that changes clock domain has a lockup latch at
+the change. The SDFH cells have only a QN output, so each chain is stitched
+from QN to the next SI and the data is inverted at each flop. The scan
+shift simulation and the test patterns take each chain's inversion parity
+into account. Clock gates take scan_en on their test enable. The reset
+synchronizer flops are not in the chains.
+
+12 Power grid and IR drop
+=========================
+
+The grid has M1 and M2 rails, M5 and M6 straps, and M8 and M9 straps that
+form the block's supply pins, which the chip's grid joins. Signals use M1 to
+M7. The macros get M5 straps over their M4 supply pins.
+
+Static IR drop is at most 2% of the supply on each rail, VDD and VSS
+separately, with the supply fed at the M9 pins and the activity of the
+workload run. The macros have no power model, so 1.5 mW is assumed on each
+of the six tag-table macros and 1.0 mW on each of the four FIFO macros,
+13 mW in all.
+
+IR drop at chip level adds the drop in the chip's grid to the block's own.
+The 2% limit is the block's share when measured alone, and the chip
+integration divides the chip's budget between the chip grid and the block.
+
+13 Timing budgets
+=================
+
+Setup is checked at SS (0.63 V, 100 C) with 5% OCV on cells and nets and 10%
+on the macros, and hold at SS and FF.
+
+13.1 Ports
+----------
+
+Port budgets count from the mean clock arrival at the registers, so the port
+registers must sit near that mean in the tree. Each budget below is the
+period less the external delay and the setup uncertainty.
+
+================================================  =====================  =======
+path                                              arithmetic             budget
+================================================  =====================  =======
+receive tap and core_rst_n to first register      1000 - 400 - 30        570 ps
+transmit tap to capture register                  1000 - 450 - 30        520 ps
+trace output register to trace_valid, trace_data  1250 - 600 - 25        625 ps
+trace_ready to the output register's load select  1250 - 550 - 25        675 ps
+and the prefetch control
+APB inputs and outputs                            10000 - 4000 - 300     5700 ps
+================================================  =====================  =======
+
+The taps and the trace outputs meet their registers through one buffer and
+no logic. trace_ready passes a buffer tree and one mux level to about 260
+register selects, planned at about 230 ps at SS against its 675 ps. On the
+hold side, the taps and core_rst_n change at least 30 ps after the edge. That
+covers the 8 ps hold uncertainty and leaves 22 ps, with the input buffer's
+delay, for the register's hold time and its distance from the mean arrival.
+
+13.2 Tracker loop
+-----------------
+
+Two macro paths bound the tracker. The read path runs from a macro clock pin
+through the 240 ps derated clock to output and the forward mux to the read
+registers. The write path runs from the read registers through the T2 check
+and subtraction to the macro write port, which needs 55 ps of setup. With
+offsets m on a macro group and r on its read-register group, each positive
+when late, the budgets are as follows.
+
+==================================  ========================  ==================================
+path                                budget                    remaining work
+==================================  ========================  ==================================
+read, macro to read register        1000 - 30 - 240 + r - m   forward mux, register setup
+                                    = 730 + r - m ps
+write, read register to macro       1000 - 30 - 55 + m - r    register clock to output, T2 logic
+                                    = 915 + m - r ps
+forward, read register to itself    1000 - 30 ps              clock to output, T2, setup
+macro input hold, launched at       path delay at least       none
+nominal latency                     m + 55 + 8 ps
+==================================  ========================  ==================================
+
+The offsets move slack between the read and write paths and leave their sum
+of 1,645 ps and the forward loop unchanged. The write path carries the T2
+logic and binds. An early macro clock (m below zero) eases macro input hold
+and costs the write path, and an early read-register group (r below zero)
+returns that time from the read path, which has the most slack.
+
+14 Verification
+===============
+
+14.1 Models
+-----------
+
+The interface specification and a Python reference model come before the
+RTL. The reference model is also the trace decoder, and the testbench
+compares each record that reaches the trace port with it. The model's own
+tests are run by ``make model-test``.
+
+The tracker's protocol and its lookup pipeline are model-checked in Murphi
+before the tracker RTL is written, in the models tracker_messages and
+tracker_pipeline. ``make model`` runs both outside CI, generated by rumur and
+compiled with -O2 and -mcx16, each within five minutes.
+
+The message model holds requests, partial and last completions, unexpected
+and unsuccessful completions, tag reuse, collisions and dropped operations,
+and a message that a state does not expect is an error. The pipeline model
+steps stages T0 to T3 cycle by cycle with the tables, the bank queues, the
+lost bits, write-back priority and both forward paths, and with no other
+stall or bypass.
+
+Both models are kept to the smallest tables in which two requests meet on
+one entry, with idle fields undefined. They check that the newest allocation
+owns an entry, that the remaining byte count is right for each checked
+completion, that operations to one entry keep arrival order, and that each
+entry is freed or replaced except the dropped-last-completion case of
+section 6. Each counterexample becomes a testbench case.
+
+The message model settles one rule that the plan left open. A drop marks its
+entry lost only after the operations to that entry already waiting in the
+bank queue, because a mark applied at once would be cleared by a queued
+allocation and leave a later completion to fail its byte-count check. At
+this revision the models do not yet pass, and no other finding of theirs is
+taken into this specification.
+
+14.2 Testbench
+--------------
+
+The self-checking SystemVerilog testbench is written from the interface
+specification independently of the RTL. It has the twelve runs below, under
+40 s together, each selected by a plusarg.
+
+=====================  =========================================================================
+run                    checks
+=====================  =========================================================================
++test=workload         sustained traffic on all slots, ``FIGURE trace_drain_pct``, power activity
++test=ready_random     trace_ready at random, each word delivered once and in order
++test=overflow         FIFO and packer loss, decoding after each loss marker, a loss between a
+                       literal and its first index
++test=byte_accounting  1-byte read, configuration read and write, UR, CAS, split read, straddled
+                       pair, completions under an address-window rule
++test=queue_drop       full bank queues, dropped lookups, allocations and last completions
++test=collision        tag reuse while outstanding and two cycles after the last completion,
+                       inbound collision, unexpected completions
++test=long_latency     time base preset by TIME_LOAD, latencies past 2^27 and 3 x 2^26 cycles
++test=core_reset       core reset alone in mid-traffic, slot and APB transfer right after release
++test=trace_reset      trace reset alone, with and without a lost word, transfer after release
++test=apb_reset        APB reset alone in mid-traffic, transfer in the first cycle after release
++test=registers        register map, errors, rule write timing, counter reads, idle flush
++test=dictionary       same-cycle inserts in slot order, pointer wrap, all three dictionaries
+=====================  =========================================================================
+
+14.3 Other checks
+-----------------
+
+Sign-off runs the testbench on the RTL and the netlists, and requires 90% of
+lines and branches covered from RTL freeze on. Mutation testing starts once
+the testbench passes, and a surviving mutant leads to a better test. Short
+scripts of the project add a scan shift simulation that flushes a pattern
+through all chains, and a four-state simulation in Icarus in which no
+control output (trace_valid, apb_pready, apb_pslverr) is unknown after
+reset.
+
+15 Open weaknesses
+==================
+
+The tracker cannot check every completion at a sustained two completions per
+cycle. About 2.8% of outbound lookups are dropped with random tags, and with
+all tags even half of the completions are dropped once a queue has filled
+(section 6). Drops are counted and recovered, and a deeper queue reduces
+them only as 1/D. This remains open against the aim of checking every
+completion.
