@@ -2,6 +2,7 @@
   "top": "navelwort_trc",
   "files": [
     "rtl/trc_pkg.sv",
+    "rtl/trc_tracker_pkg.sv",
     "rtl/trc_sync.sv",
     "rtl/trc_reset_sync.sv",
     "rtl/trc_clock_gate.sv",
@@ -9,7 +10,13 @@
     "rtl/trc_sram_fifo.sv",
     "rtl/trc_capture.sv",
     "rtl/trc_filter.sv",
+    "rtl/trc_dict_table.sv",
     "rtl/trc_dict.sv",
+    "rtl/trc_tracker_slot.sv",
+    "rtl/trc_tracker_queue.sv",
+    "rtl/trc_tracker_record_queue.sv",
+    "rtl/trc_tracker_entries.sv",
+    "rtl/trc_tracker_bank.sv",
     "rtl/trc_tracker.sv",
     "rtl/trc_packer.sv",
     "rtl/trc_trace_fifo.sv",
@@ -18,29 +25,71 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "trace_clk", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "apb_pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "trace_clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "apb_pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "trace_rst_n", "active": "low", "sync": false},
-    {"port": "apb_presetn", "active": "low", "sync": false}
+    {
+      "port": "trace_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "apb_presetn",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "navelwort_trc_tb",
-    "files": ["tb/navelwort_trc_tb.sv"],
+    "files": [
+      "tb/navelwort_trc_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/trc_model.py",
-  "macros": ["fakeregfile_128x64", "fakeregfile_64x64"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_trace_drain_pct", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_trace_drain_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
