@@ -1,0 +1,634 @@
+# ----------------------------------------------------------------------
+# trc_model.py  Reference model and trace decoder
+# ----------------------------------------------------------------------
+
+from dataclasses import dataclass
+from typing import Optional
+
+from trc_tlp import RX, TX, SUCCESSFUL, Slot, bits, contribution, expected_bytes, is_last
+
+DICT_DEPTH  = 16
+IDLE_CYCLES = 64
+WORD_DWORDS = 8
+
+KIND_PAD     = 0b000
+KIND_HEADER  = 0b001
+KIND_SYNC    = 0b010
+KIND_LATENCY = 0b011
+KIND_LOSS    = 0b100
+
+OUTBOUND = 0
+INBOUND  = 1
+
+INBOUND_EXACT = 3 << 26
+LATENCY_MAX   = (1 << 32) - 1
+
+
+class DecodeError(ValueError):
+    pass
+
+
+# ----------------------------------------------------------------------
+# Records
+# ----------------------------------------------------------------------
+
+@dataclass(frozen=True)
+class Header:
+    tap:           int
+    slot:          int
+    time:          int
+    fmt_type:      int
+    tag:           int
+    length:        int
+    requester:     int
+    attributes:    int
+    completer:     Optional[int] = None
+    address:       Optional[int] = None
+    first_be:      Optional[int] = None
+    last_be:       Optional[int] = None
+    status:        Optional[int] = None
+    bcm:           Optional[int] = None
+    byte_count:    Optional[int] = None
+    lower_address: Optional[int] = None
+
+
+@dataclass(frozen=True)
+class TimeSync:
+    time: int
+
+
+@dataclass(frozen=True)
+class Latency:
+    table:        int
+    tag:          int
+    requester:    int
+    remaining:    int
+    latency:      int  = 0
+    freed:        bool = False
+    mismatch:     bool = False
+    unsuccessful: bool = False
+    lost:         bool = False
+    unexpected:   bool = False
+    saturated:    bool = False
+
+
+@dataclass(frozen=True)
+class Loss:
+    words:   int
+    records: int
+
+
+def header_record(slot, completer_sent=True):
+    """The decoded header record that a slot should give."""
+    common = dict(tap=slot.tap, slot=slot.slot, time=slot.time, fmt_type=slot.fmt_type,
+                  tag=slot.tag, length=slot.length, requester=slot.requester,
+                  attributes=slot.attributes)
+    if slot.is_completion:
+        return Header(**common, completer=slot.completer if completer_sent else None,
+                      status=slot.status, bcm=slot.bcm, byte_count=slot.byte_count,
+                      lower_address=slot.lower_address)
+    if slot.has_address:
+        address = slot.address & ~3
+    else:
+        address = slot.address & 0xFFC
+    return Header(**common, address=address, first_be=slot.first_be, last_be=slot.last_be)
+
+
+# ----------------------------------------------------------------------
+# Record encoding
+# ----------------------------------------------------------------------
+
+def sync_dwords(time):
+    return [(KIND_SYNC << 29) | bits(time, 47, 32), bits(time, 31, 0)]
+
+
+def loss_dwords(words, records):
+    return [(KIND_LOSS << 29) | min(words, 0xFFFF), min(records, 0xFFFFFFFF)]
+
+
+def latency_dwords(record):
+    flags = (record.freed, record.mismatch, record.unsuccessful, record.lost,
+             record.unexpected, record.saturated)
+    dw0 = (KIND_LATENCY << 29) | (record.table << 28) | record.tag
+    for position, flag in zip(range(27, 21, -1), flags):
+        dw0 |= int(flag) << position
+    dw1 = (record.requester << 16) | record.remaining
+    return [dw0, dw1, min(record.latency, LATENCY_MAX)]
+
+
+class Dictionary:
+    def __init__(self, depth):
+        self.depth = depth
+        self.clear()
+
+    def clear(self):
+        self.values  = [None] * self.depth
+        self.pointer = 0
+
+    def insert(self, value):
+        index = self.pointer
+        self.values[index] = value
+        self.pointer = (self.pointer + 1) % self.depth
+        return index
+
+    def code(self, value):
+        """Index of the value, and whether it was a hit."""
+        if value in self.values:
+            return self.values.index(value), True
+        return self.insert(value), False
+
+    def lookup(self, index):
+        if index >= self.depth or self.values[index] is None:
+            raise DecodeError('dictionary index %d is not filled' % index)
+        return self.values[index]
+
+
+class Coder:
+    """Dictionary coder: header and time sync records of the passed slots."""
+
+    def __init__(self, depth=DICT_DEPTH):
+        self.requesters = Dictionary(depth)
+        self.addresses  = Dictionary(depth)
+        self.attributes = Dictionary(depth)
+        self.base       = None
+
+    def restart(self):
+        for dictionary in (self.requesters, self.addresses, self.attributes):
+            dictionary.clear()
+        self.base = None
+
+    def code(self, slot):
+        records = []
+        if self.base is None or slot.time - self.base > 0xFFFF:
+            records.append(sync_dwords(slot.time))
+            self.base = slot.time
+        delta = slot.time - self.base
+        self.base = slot.time
+
+        literals = []
+        requester_index, hit = self.requesters.code(slot.requester)
+        requester_literal = not hit
+        if requester_literal:
+            completer = slot.completer if slot.is_completion else 0
+            literals.append((slot.requester << 16) | completer)
+            requester_index = 0
+
+        address_mode, address_index = 0, 0
+        if slot.has_address:
+            upper = slot.address >> 12
+            address_index, hit = self.addresses.code(upper)
+            address_mode = 1 if hit else 2
+            if not hit:
+                literals += [upper >> 20, bits(upper, 19, 0) << 12]
+                address_index = 0
+
+        attribute_index, hit = self.attributes.code(slot.attributes)
+        attribute_literal = not hit
+        if attribute_literal:
+            literals.append(slot.attributes)
+            attribute_index = 0
+
+        dw0 = ((KIND_HEADER << 29) | (slot.tap << 28) | (slot.slot << 27)
+               | (requester_literal << 26) | (address_mode << 24) | (attribute_literal << 23)
+               | (requester_index << 16) | delta)
+        if slot.is_completion:
+            low = (slot.status << 1) | slot.bcm
+            tail = (slot.byte_count << 10) | (slot.lower_address << 3)
+        else:
+            low = slot.first_be
+            tail = (slot.last_be << 18) | (bits(slot.address, 11, 2) << 8)
+        dw1 = (slot.fmt_type << 24) | (slot.tag << 14) | (slot.length << 4) | low
+        dw2 = (address_index << 27) | (attribute_index << 22) | tail
+        records.append([dw0, dw1, dw2] + literals)
+        return records
+
+
+# ----------------------------------------------------------------------
+# Packer and FIFO loss
+# ----------------------------------------------------------------------
+
+class Packer:
+    """Fills words; a lost word restarts the coder and marks the next word."""
+
+    def __init__(self, coder, lost_words=(), idle_cycles=IDLE_CYCLES):
+        self.coder        = coder
+        self.lost_words   = set(lost_words)
+        self.idle_cycles  = idle_cycles
+        self.words        = []
+        self.attempts     = 0
+        self.current      = []
+        self.records      = 0
+        self.marked       = False
+        self.marker_due   = True
+        self.last_time    = None
+        self.words_lost   = 0
+        self.records_lost = 0
+
+    def close(self):
+        """Write the current word; True when the FIFO lost it."""
+        if not self.current:
+            return False
+        dwords = self.current + [0] * (WORD_DWORDS - len(self.current))
+        records, marked = self.records, self.marked
+        self.current, self.records, self.marked = [], 0, False
+        self.attempts += 1
+
+        if self.attempts - 1 in self.lost_words:
+            self.words_lost   += 1
+            self.records_lost += records
+            self.marker_due    = True
+            self.coder.restart()
+            return True
+
+        if marked:
+            dwords[0:2] = loss_dwords(self.words_lost, self.records_lost)
+            self.words_lost, self.records_lost = 0, 0
+        self.words.append(sum(dword << (32 * k) for k, dword in enumerate(dwords)))
+        return False
+
+    def idle(self, time):
+        """Close a partly filled word that has waited the idle time."""
+        if self.last_time is not None and time - self.last_time > self.idle_cycles:
+            self.close()
+
+    def add(self, dwords, time, epoch_bound=True):
+        """Place one record; False when it was discarded for its epoch."""
+        if any(not 0 <= dword < 1 << 32 for dword in dwords):
+            raise ValueError('a record field exceeds its width')
+        lost = False
+        if len(self.current) + len(dwords) > WORD_DWORDS:
+            lost = self.close()
+        self.last_time = time
+
+        if lost and epoch_bound:
+            self.discard()
+            return False
+        if not self.current and self.marker_due:
+            self.current    = loss_dwords(0, 0)
+            self.marked     = True
+            self.marker_due = False
+        self.current += dwords
+        self.records += 1
+        return True
+
+    def discard(self):
+        self.records_lost += 1
+
+
+def encode(cycles, depth=DICT_DEPTH, lost_words=(), tracker=None, idle_cycles=IDLE_CYCLES):
+    """Trace words of a sequence of cycles, each a list of (slot, passed).
+
+    Records of one cycle are ordered time sync and headers in slot order,
+    then outbound and inbound latency records. A word lost at the FIFO
+    discards the header and time sync records of the rest of its cycle,
+    since the coder handled them in the old epoch.
+    """
+    coder  = Coder(depth)
+    packer = Packer(coder, lost_words, idle_cycles)
+    for entries in cycles:
+        entries = sorted(entries, key=lambda entry: entry[0].position)
+        if not entries:
+            continue
+        time = entries[0][0].time
+        packer.idle(time)
+        old_epoch = False
+        for slot, passed in entries:
+            if not passed or slot.error:
+                continue
+            if old_epoch:
+                packer.discard()
+                continue
+            for dwords in coder.code(slot):
+                if not packer.add(dwords, time):
+                    old_epoch = True
+                    break
+        if tracker is not None:
+            for record in sorted(tracker.cycle(entries), key=lambda record: record.table):
+                packer.add(latency_dwords(record), time, epoch_bound=False)
+    packer.close()
+    return packer.words
+
+
+# ----------------------------------------------------------------------
+# Decoder
+# ----------------------------------------------------------------------
+
+def _zero(value, what):
+    if value:
+        raise DecodeError('%s is not zero' % what)
+
+
+class Decoder:
+    def __init__(self, depth=DICT_DEPTH):
+        self.requesters = Dictionary(depth)
+        self.addresses  = Dictionary(depth)
+        self.attributes = Dictionary(depth)
+        self.base       = None
+
+    def clear(self):
+        for dictionary in (self.requesters, self.addresses, self.attributes):
+            dictionary.clear()
+        self.base = None
+
+    def word(self, word):
+        if not 0 <= word < 1 << 256:
+            raise DecodeError('word is not 256 bits')
+        dwords = [bits(word, 32 * k + 31, 32 * k) for k in range(WORD_DWORDS)]
+        records = []
+        k = 0
+        while k < WORD_DWORDS:
+            kind = dwords[k] >> 29
+            if dwords[k] == 0:
+                _zero(sum(dwords[k:]), 'padding')
+                break
+            length = self.length(kind, dwords[k])
+            if k + length > WORD_DWORDS:
+                raise DecodeError('record straddles two words')
+            if kind == KIND_LOSS and k != 0:
+                raise DecodeError('loss marker is not double word 0')
+            records.append(self.record(kind, dwords[k:k + length]))
+            k += length
+        return records
+
+    @staticmethod
+    def length(kind, dw0):
+        if kind == KIND_HEADER:
+            return 3 + bits(dw0, 26, 26) + 2 * (bits(dw0, 25, 24) == 2) + bits(dw0, 23, 23)
+        if kind in (KIND_SYNC, KIND_LOSS):
+            return 2
+        if kind == KIND_LATENCY:
+            return 3
+        raise DecodeError('record kind %d is reserved' % kind)
+
+    def record(self, kind, dw):
+        if kind == KIND_SYNC:
+            _zero(bits(dw[0], 28, 16), 'time sync bits 28:16')
+            self.base = (bits(dw[0], 15, 0) << 32) | dw[1]
+            return TimeSync(self.base)
+
+        if kind == KIND_LOSS:
+            _zero(bits(dw[0], 28, 16), 'loss marker bits 28:16')
+            self.clear()
+            return Loss(bits(dw[0], 15, 0), dw[1])
+
+        if kind == KIND_LATENCY:
+            _zero(bits(dw[0], 21, 10), 'latency bits 21:10')
+            _zero(bits(dw[1], 15, 13), 'latency requester word bits 15:13')
+            flags = [bool(bits(dw[0], position, position)) for position in range(27, 21, -1)]
+            return Latency(table=bits(dw[0], 28, 28), tag=bits(dw[0], 9, 0),
+                           requester=bits(dw[1], 31, 16), remaining=bits(dw[1], 12, 0),
+                           latency=dw[2], freed=flags[0], mismatch=flags[1],
+                           unsuccessful=flags[2], lost=flags[3], unexpected=flags[4],
+                           saturated=flags[5])
+
+        return self.header(dw)
+
+    def header(self, dw):
+        requester_literal = bits(dw[0], 26, 26)
+        address_mode      = bits(dw[0], 25, 24)
+        attribute_literal = bits(dw[0], 23, 23)
+        requester_index   = bits(dw[0], 20, 16)
+        address_index     = bits(dw[2], 31, 27)
+        attribute_index   = bits(dw[2], 26, 22)
+        _zero(bits(dw[0], 22, 21), 'header bits 22:21')
+        if address_mode == 3:
+            raise DecodeError('address mode 11 is reserved')
+        if requester_literal:
+            _zero(requester_index, 'requester index with a literal')
+        if address_mode != 1:
+            _zero(address_index, 'address index without mode 01')
+        if attribute_literal:
+            _zero(attribute_index, 'attribute index with a literal')
+        if self.base is None:
+            raise DecodeError('header record without a time base')
+
+        probe = Slot(tap=0, slot=0, time=0, fmt_type=bits(dw[1], 31, 24))
+        if probe.has_address != (address_mode != 0):
+            raise DecodeError('address mode does not match the TLP type')
+
+        literals = iter(dw[3:])
+        completer = None
+        if requester_literal:
+            literal = next(literals)
+            requester = bits(literal, 31, 16)
+            self.requesters.insert(requester)
+            if probe.is_completion:
+                completer = bits(literal, 15, 0)
+            else:
+                _zero(bits(literal, 15, 0), 'completer field of a request')
+        else:
+            requester = self.requesters.lookup(requester_index)
+
+        upper = None
+        if address_mode == 1:
+            upper = self.addresses.lookup(address_index)
+        elif address_mode == 2:
+            high, low = next(literals), next(literals)
+            _zero(bits(low, 11, 0), 'address literal bits 11:0')
+            upper = (high << 20) | (low >> 12)
+            self.addresses.insert(upper)
+
+        if attribute_literal:
+            literal = next(literals)
+            _zero(bits(literal, 31, 12), 'attribute literal bits 31:12')
+            attributes = literal
+            self.attributes.insert(attributes)
+        else:
+            attributes = self.attributes.lookup(attribute_index)
+
+        self.base += bits(dw[0], 15, 0)
+        common = dict(tap=bits(dw[0], 28, 28), slot=bits(dw[0], 27, 27), time=self.base,
+                      fmt_type=probe.fmt_type, tag=bits(dw[1], 23, 14),
+                      length=bits(dw[1], 13, 4), requester=requester, attributes=attributes)
+        if probe.is_completion:
+            _zero(bits(dw[2], 2, 0), 'completion bits 2:0')
+            return Header(**common, completer=completer, status=bits(dw[1], 3, 1),
+                          bcm=bits(dw[1], 0, 0), byte_count=bits(dw[2], 21, 10),
+                          lower_address=bits(dw[2], 9, 3))
+        _zero(bits(dw[2], 7, 0), 'request bits 7:0')
+        address = bits(dw[2], 17, 8) << 2
+        if upper is not None:
+            address |= upper << 12
+        return Header(**common, address=address, first_be=bits(dw[1], 3, 0),
+                      last_be=bits(dw[2], 21, 18))
+
+
+def decode(words, depth=DICT_DEPTH):
+    """Records of a sequence of 256-bit trace words; DecodeError if malformed."""
+    decoder = Decoder(depth)
+    records = []
+    for word in words:
+        records += decoder.word(word)
+    return records
+
+
+# ----------------------------------------------------------------------
+# Tag tracker, one operation at a time in arrival order
+# ----------------------------------------------------------------------
+
+def fold(requester):
+    return bits(requester, 8, 0) ^ bits(requester, 15, 9)
+
+
+def entry_of(slot, table):
+    """Table index and key of a request or completion."""
+    if table == OUTBOUND:
+        return bits(slot.tag, 7, 0), bits(slot.tag, 9, 8)
+    return bits(slot.tag, 8, 0) ^ fold(slot.requester), (slot.requester, bits(slot.tag, 9, 9))
+
+
+def bank_of(slot, table):
+    index, _ = entry_of(slot, table)
+    return index & 1 if table == OUTBOUND else index & 3
+
+
+def inbound_latency(start, check):
+    """Latency from 27 bits of request time and the wrap count of bit 26."""
+    wraps = min(3, (check >> 26) - (start >> 26))
+    difference = (check - start) % (1 << 27)
+    if wraps == 3:
+        return INBOUND_EXACT, True
+    if wraps == 2 and difference < 1 << 26:
+        return difference + (1 << 27), False
+    return difference, False
+
+
+@dataclass
+class Entry:
+    valid:           bool = False
+    key:             object = None
+    time:            int = 0
+    remaining:       int = 0
+    traced:          bool = False
+    lost_lookup:     bool = False
+    lost_allocation: bool = False
+
+
+@dataclass
+class Counters:
+    completions: int = 0
+    byte_errors: int = 0
+    unexpected:  int = 0
+    queue_drops: int = 0
+    collisions:  int = 0
+
+
+class Tracker:
+    """Sequential reference of the tag tracker.
+
+    A completion's check time (T2) is taken as its slot time + 2 and an
+    allocation's issue time (T0) as its slot time, as with empty queues.
+    """
+
+    def __init__(self):
+        self.tables   = {OUTBOUND: {}, INBOUND: {}}
+        self.counters = Counters()
+
+    def entry(self, table, index):
+        return self.tables[table].setdefault(index, Entry())
+
+    def cycle(self, entries, drops=()):
+        """Latency records of one cycle of (slot, passed) pairs.
+
+        drops holds the positions (2 x tap + slot) whose operation the
+        caller has dropped at a full bank queue.
+        """
+        entries = [(slot, passed) for slot, passed in entries if not slot.error]
+        completions = sorted((e for e in entries if e[0].is_completion),
+                             key=lambda e: e[0].position)
+        requests = sorted((e for e in entries if e[0].allocates),
+                          key=lambda e: e[0].position)
+
+        records = []
+        handled = set()
+        for number, (slot, passed) in enumerate(completions):
+            if slot.position in handled:
+                continue
+            table = OUTBOUND if slot.tap == RX else INBOUND
+            pair = [(slot, passed)]
+            for other, other_passed in completions[number + 1:]:
+                if other.tap == slot.tap and entry_of(other, table)[0] == entry_of(slot, table)[0]:
+                    pair.append((other, other_passed))
+                    handled.add(other.position)
+            if slot.position in drops:
+                self.drop_lookup(table, slot)
+                continue
+            record = self.lookup(table, pair)
+            if record is not None:
+                records.append(record)
+
+        for slot, passed in requests:
+            table = OUTBOUND if slot.tap == TX else INBOUND
+            if slot.position in drops:
+                self.drop_allocation(table, slot)
+            else:
+                self.allocate(table, slot, passed)
+        return records
+
+    def allocate(self, table, request, passed):
+        index, key = entry_of(request, table)
+        entry = self.entry(table, index)
+        if entry.valid and not (entry.lost_lookup or entry.lost_allocation):
+            self.counters.collisions += 1
+        self.tables[table][index] = Entry(valid=True, key=key, time=request.time,
+                                          remaining=expected_bytes(request),
+                                          traced=passed)
+
+    def drop_allocation(self, table, request):
+        index, _ = entry_of(request, table)
+        entry = self.entry(table, index)
+        entry.valid = True
+        entry.lost_allocation = True
+        self.counters.queue_drops += 1
+
+    def drop_lookup(self, table, completion):
+        index, _ = entry_of(completion, table)
+        self.entry(table, index).lost_lookup = True
+        self.counters.queue_drops += 1
+
+    def lookup(self, table, pair):
+        index, _ = entry_of(pair[0][0], table)
+        entry = self.entry(table, index)
+        flags = dict(mismatch=False, unsuccessful=False, lost=False, unexpected=False)
+        freed, traced, remaining, latency, saturated = False, False, 0, 0, False
+
+        for completion, passed in pair:
+            self.counters.completions += 1
+            _, key = entry_of(completion, table)
+            remaining = completion.bytes - contribution(completion)
+
+            if entry.valid and entry.lost_allocation:
+                if is_last(completion):
+                    entry.valid = False
+                continue
+
+            if not entry.valid or entry.key != key:
+                self.counters.unexpected += 1
+                flags['unexpected'] = True
+                traced = traced or passed
+                continue
+
+            traced = traced or entry.traced
+            flags['unsuccessful'] |= completion.status != SUCCESSFUL
+            flags['lost'] |= entry.lost_lookup
+            if not entry.lost_lookup and completion.bytes != entry.remaining:
+                self.counters.byte_errors += 1
+                flags['mismatch'] = True
+            entry.remaining = remaining
+            if is_last(completion):
+                entry.valid = False
+                freed = True
+                latency, saturated = self.latency(table, entry.time, completion.time + 2)
+
+        if not (freed or flags['mismatch'] or flags['unexpected']) or not traced:
+            return None
+        first = pair[0][0]
+        return Latency(table=table, tag=first.tag, requester=first.requester,
+                       remaining=remaining, latency=latency, freed=freed,
+                       saturated=saturated, **flags)
+
+    @staticmethod
+    def latency(table, start, check):
+        if table == INBOUND:
+            return inbound_latency(start, check)
+        return min((check - start) % (1 << 42), LATENCY_MAX), False
