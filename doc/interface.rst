@@ -502,20 +502,28 @@ latency is thus exact up to 3 x 2^26 cycles (201 ms). The outbound table keeps
 --------------------------
 
 Each bank serves one operation per core cycle: an allocation (a write) or a
-lookup (a read, then at most one write-back two cycles later). A write-back
-takes the write port before a waiting allocation. Operations to a bank that
+lookup (a read, then at most one write-back two cycles later). Every lookup
+whose completion headers do not mark it last reserves the write port in T2,
+whether or not it then writes, and an allocation at the queue head waits in
+that cycle (at most two cycles). Operations to a bank that
 cannot issue at once wait in the bank's queue of BANK_QUEUE_DEPTH entries
 (8), in arrival order, so no operation overtakes an earlier one to the same
 bank. A completion to an entry whose allocation is still queued is therefore
 matched against that allocation.
 
-An operation that arrives at a full queue is dropped and counted. A dropped
-lookup sets the entry's lost-lookup bit: later completions of the entry skip
+An operation that arrives at a full queue is dropped and counted. A drop takes
+effect at its place in arrival order: its mark is carried by the youngest
+operation of the same entry that is still queued or in T0 or T1, and is
+applied right after that operation's own effect, or it is set in the entry's
+flip-flops at the end of the cycle when no such operation exists. A dropped
+lookup marks the entry lost-lookup: later completions of the entry skip
 the Byte Count check, the last frees it with the lost flag set, and the next
-allocation replaces it without a collision. A dropped allocation sets the
-valid and lost-allocation bits: later completions of the entry are absorbed
-(no key check, no check, no record), the last of them frees it, and the next
-allocation replaces it without a collision. A drop therefore never produces a
+allocation replaces it without a collision. A dropped allocation marks the
+entry valid and lost-allocation: later completions of the entry are absorbed
+whatever their key (no check, no record), the last of them frees it, and the
+next allocation replaces it without a collision. A completion of an earlier
+request that is the last can therefore free such an entry, and the dropped
+request's own completions are then unexpected. A drop therefore never produces a
 false byte error. A lost entry whose last completion was itself dropped stays
 valid until the next allocation to it.
 
@@ -538,7 +546,12 @@ T3    record register
 A read in the cycle of a write to the same address returns the old data, so
 the read registers take the live T2 result of the lookup one cycle ahead when
 it is to the same entry, else the written-back value of the lookup two cycles
-ahead when it is to the same entry, else the macro data. The loop from the
+ahead when that lookup wrote the same entry, else the macro data. The read
+registers take the entry's valid and lost bits together with its data, and
+T2 uses only these captured bits. An allocation kills the lookups of its
+entry that are in T1: a killed lookup still writes its record from the state
+it read, but writes nothing back, clears no valid bit and applies no mark. An
+allocation's valid set wins over a valid clear of the same cycle. The loop from the
 read registers through T2 back to the read registers and to the macro write
 port has no other register.
 
@@ -603,6 +616,7 @@ inbound collision                            the newest allocation replaces the 
                                              a collision; a completion for the older request is
                                              unexpected
 full bank queue                              the operation is dropped, counted and marked lost
+                                             at its place in arrival order (4.4)
 one value in several slots of one cycle      first slot misses and inserts, later slots hit
 loss between a literal and its first index   the index's record is discarded or follows a loss
                                              marker, after which the decoder has cleared
