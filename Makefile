@@ -9,6 +9,8 @@ SIGNOFF_CFG := signoff/navelwort_trc.toml
 .PHONY: all test signoff lock
 all: test
 
+test: ci
+
 include $(sort $(wildcard mk/*.mk))
 
 lock:

@@ -61,6 +61,12 @@
   "bench": {
     "top": "navelwort_trc_tb",
     "files": [
+      "tb/trc_tb_if.sv",
+      "tb/trc_tb_pkg.sv",
+      "tb/trc_tb_tracker_pkg.sv",
+      "tb/trc_tb_checker_pkg.sv",
+      "tb/trc_tb_workload_pkg.sv",
+      "tb/trc_tb_bench_pkg.sv",
       "tb/navelwort_trc_tb.sv"
     ],
     "inc": [],
@@ -68,7 +74,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=ready_random",
+      "+test=overflow",
+      "+test=byte_accounting",
+      "+test=queue_drop",
+      "+test=collision",
+      "+test=long_latency",
+      "+test=core_reset",
+      "+test=trace_reset",
+      "+test=apb_reset",
+      "+test=registers",
+      "+test=dictionary"
     ]
   },
   "spec": "doc/specification.rst",
