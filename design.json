@@ -18,6 +18,7 @@
     "rtl/trc_tracker_entries.sv",
     "rtl/trc_tracker_bank.sv",
     "rtl/trc_tracker.sv",
+    "rtl/trc_packer_queue.sv",
     "rtl/trc_packer.sv",
     "rtl/trc_trace_fifo.sv",
     "rtl/trc_apb_regs.sv",

@@ -219,24 +219,30 @@ address   name               counts
 0x210     LATENCY_RECORDS    latency records written to the trace FIFO
 0x214     LOST_RECORDS       records discarded by the packer (2.4)
 0x218     WORDS_WRITTEN      words written to the trace FIFO
-0x21C     LOST_WORDS         words that found the FIFO full or the trace side in reset
+0x21C     LOST_WORDS         words closed while the trace side is in reset
 0x220     COMPLETIONS        completions checked by the tracker
 0x224     BYTE_ERRORS        completions whose Byte Count did not match
 0x228     UNEXPECTED         completions that found no entry or a different key
 0x22C     QUEUE_DROPS        allocations and lookups dropped at a full bank queue
 0x230     COLLISIONS         allocations that replaced a valid entry that was not lost
-0x234     RECORD_DROPS       tracker records dropped at a full record queue
+0x234     RECORD_DROPS       latency records dropped at a full record queue, in the
+                             tracker or in the packer
 0x238     ERROR_SLOTS        valid slots with a non-zero controller status
 0x23C     PAYLOAD_BYTES      the tap byte counts of the slots that passed the filter
+0x240     SKIPPED_SLOTS      passed slots skipped at the coder's input (3.6)
 ========  =================  =============================================================
 
 2.4 Loss accounting
 -------------------
 
-A record is lost when the packer discards it. A word is lost when it finds the
-trace FIFO full or the trace side in reset. LOST_RECORDS counts every record of
-a lost word as well as every discarded record, so that the header records that
-reach the trace port equal the passed slots minus the lost header records.
+Under sustained load the block keeps what the trace port can drain and skips
+the rest at the coder's input, before any dictionary lookup (3.6). A skipped
+slot is counted in SKIPPED_SLOTS and announced in the next header record. A
+record is lost only when the packer discards it at a trace-side or core reset,
+and a word is lost only when it is closed while the trace side is in reset.
+LOST_RECORDS and LOST_WORDS equal the sums of the record and word fields of
+the loss markers that follow. The header records that reach the trace port
+equal the passed slots less the skipped slots and the lost header records.
 
 3 Trace format
 ==============
@@ -277,7 +283,8 @@ word    bits     field
 0       26       requester literal follows
 0       25:24    address: 00 none, 01 dictionary index, 10 literal follows (two words)
 0       23       attribute literal follows
-0       22:21    zero
+0       22:21    passed slots skipped since the previous header record, 3 for three
+                 or more (3.6)
 0       20:16    requester dictionary index (zero when the literal follows)
 0       15:0     time delta in core cycles
 1       31:24    Fmt and Type
@@ -335,7 +342,9 @@ word    bits     field
 0       24       lost: a lookup of this entry was dropped at a full queue
 0       23       unexpected: no valid entry, or a different key
 0       22       saturated: the latency exceeds the exact range of 3 x 2^26 cycles
-0       21:10    zero
+0       21       latency records were dropped at a full record queue since the
+                 previous latency record
+0       20:10    zero
 0       9:0      tag
 1       31:16    requester ID
 1       15:13    zero
@@ -371,9 +380,9 @@ new value give a miss for the first and a hit on the new index for the second.
 
 The decoder replays the same rules. It clears its three dictionaries and the
 time base at every loss marker, and the coder clears its own at the same point
-in the record stream. This is arranged by epochs: every loss (a lost record or
-word, and every trace-side reset whether or not a word was lost) clears the
-coder's dictionaries and flips a one-bit epoch. Header and time sync records
+in the record stream. This is arranged by epochs: every loss (a trace-side reset
+whether or not a word was lost, and a core reset) clears the coder's
+dictionaries and flips a one-bit epoch. Header and time sync records
 carry the epoch inside the block. Once a loss has happened the packer
 discards, and counts as lost, every header and time sync record of the old
 epoch, including those in its own stages and its partly filled word. The next
@@ -385,7 +394,24 @@ Latency records carry no dictionary index and are not discarded for their
 epoch. A partly filled word that is discarded at a loss is counted as lost
 records, not as a lost word.
 
-3.7 Idle flush
+3.7 Admission
+-------------
+
+The packer grants the coder a number of records for each cycle (0 to 4) from
+the free space of its record queue, less what is already admitted and still in
+the coder's stages. A time sync takes one of the granted places, ahead of the
+headers. The first passed slots of the cycle in slot order, up to the grant,
+are coded; the others are skipped before any lookup or insert, so the coder
+and the decoder keep equal dictionaries. The first header record after
+skipped slots carries their number in double word 0 bits 22 and 21 (3 for
+three or more, and SKIPPED_SLOTS has the exact count). When the trace FIFO is
+full the packer holds its complete word, its record queue fills and the grant
+falls to 0. A complete word is never discarded. Latency records take the
+packer's place ahead of queued header records and can therefore precede
+header records of earlier slots in the trace. The packer places at most two
+records per cycle and writes at most one word per core cycle.
+
+3.8 Idle flush
 --------------
 
 When the packer holds a partly filled word and no record has arrived for
@@ -507,7 +533,7 @@ whose completion headers do not mark it last reserves the write port in T2,
 whether or not it then writes, and an allocation at the queue head waits in
 that cycle (at most two cycles). Operations to a bank that
 cannot issue at once wait in the bank's queue of BANK_QUEUE_DEPTH entries
-(8), in arrival order, so no operation overtakes an earlier one to the same
+(4), in arrival order, so no operation overtakes an earlier one to the same
 bank. A completion to an entry whose allocation is still queued is therefore
 matched against that allocation.
 
@@ -576,9 +602,11 @@ core    timestamp, filter, coder, tracker     slots presented while it is assert
                                               accepted, and the first word after the flush
                                               begins with a loss marker; APB accesses end
                                               with PSLVERR and read data 0
-trace   FIFO read side, prefetch buffer,      the core side writes no words and counts them
-        output register; trace_valid is 0     as lost, holds its write pointer at zero, and
-                                              starts a new epoch; the first word after the
+trace   FIFO read side, prefetch buffer,      the core side starts a new epoch, holds its
+        output register; trace_valid is 0     write pointer at zero and writes no words;
+                                              header records wait in the packer, words
+                                              closed meanwhile hold latency records only and
+                                              are counted as lost; the first word after the
                                               release begins with a loss marker
 APB     the bridge, both halves               core registers keep their values; an access
                                               whose request has reached the core completes
@@ -618,11 +646,12 @@ inbound collision                            the newest allocation replaces the 
 full bank queue                              the operation is dropped, counted and marked lost
                                              at its place in arrival order (4.4)
 one value in several slots of one cycle      first slot misses and inserts, later slots hit
-loss between a literal and its first index   the index's record is discarded or follows a loss
-                                             marker, after which the decoder has cleared
+loss between a literal and its first index   only at a reset: the index's record is discarded,
+                                             or follows a loss marker after which the decoder
+                                             has cleared; skipped slots never insert
 rule written during traffic                  applies from one cycle on, to whole cycles (2.1)
 counter read while it counts                 the value of one cycle (2.3)
-FIFO full                                    the word is lost; a loss marker begins the next
-                                             written word
+FIFO full                                    the packer holds its word and the coder skips
+                                             slots, which are counted and announced (3.7)
 reset of one domain, first cycle after       section 5
 ===========================================  ===================================================
