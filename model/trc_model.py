@@ -2,7 +2,7 @@
 # trc_model.py  Reference model and trace decoder
 # ----------------------------------------------------------------------
 
-from dataclasses import dataclass
+from dataclasses import dataclass, field
 from typing import Optional
 
 from trc_tlp import RX, TX, SUCCESSFUL, Slot, bits, contribution, expected_bytes, is_last
@@ -50,6 +50,7 @@ class Header:
     bcm:           Optional[int] = None
     byte_count:    Optional[int] = None
     lower_address: Optional[int] = None
+    skipped:       int           = field(default=0, compare=False)
 
 
 @dataclass(frozen=True)
@@ -70,6 +71,7 @@ class Latency:
     lost:         bool = False
     unexpected:   bool = False
     saturated:    bool = False
+    dropped:      bool = field(default=False, compare=False)
 
 
 @dataclass(frozen=True)
@@ -372,14 +374,14 @@ class Decoder:
             return Loss(bits(dw[0], 15, 0), dw[1])
 
         if kind == KIND_LATENCY:
-            _zero(bits(dw[0], 21, 10), 'latency bits 21:10')
+            _zero(bits(dw[0], 20, 10), 'latency bits 20:10')
             _zero(bits(dw[1], 15, 13), 'latency requester word bits 15:13')
             flags = [bool(bits(dw[0], position, position)) for position in range(27, 21, -1)]
             return Latency(table=bits(dw[0], 28, 28), tag=bits(dw[0], 9, 0),
                            requester=bits(dw[1], 31, 16), remaining=bits(dw[1], 12, 0),
                            latency=dw[2], freed=flags[0], mismatch=flags[1],
                            unsuccessful=flags[2], lost=flags[3], unexpected=flags[4],
-                           saturated=flags[5])
+                           saturated=flags[5], dropped=bool(bits(dw[0], 21, 21)))
 
         return self.header(dw)
 
@@ -390,7 +392,6 @@ class Decoder:
         requester_index   = bits(dw[0], 20, 16)
         address_index     = bits(dw[2], 31, 27)
         attribute_index   = bits(dw[2], 26, 22)
-        _zero(bits(dw[0], 22, 21), 'header bits 22:21')
         if address_mode == 3:
             raise DecodeError('address mode 11 is reserved')
         if requester_literal:
@@ -439,7 +440,8 @@ class Decoder:
         self.base += bits(dw[0], 15, 0)
         common = dict(tap=bits(dw[0], 28, 28), slot=bits(dw[0], 27, 27), time=self.base,
                       fmt_type=probe.fmt_type, tag=bits(dw[1], 23, 14),
-                      length=bits(dw[1], 13, 4), requester=requester, attributes=attributes)
+                      length=bits(dw[1], 13, 4), requester=requester, attributes=attributes,
+                      skipped=bits(dw[0], 22, 21))
         if probe.is_completion:
             _zero(bits(dw[2], 2, 0), 'completion bits 2:0')
             return Header(**common, completer=completer, status=bits(dw[1], 3, 1),

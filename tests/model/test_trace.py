@@ -252,7 +252,6 @@ class Malformed(unittest.TestCase):
             'empty dictionary index':    word(*self.SYNC, 0b001 << 29 | 3 << 16, 0x30 << 24, 0),
             'address mode 11':           word(*self.SYNC, header[0] | 3 << 24, *header[1:]),
             'address on a message':      word(*self.SYNC, header[0] | 1 << 24, *header[1:]),
-            'header bits 22:21':         word(*self.SYNC, header[0] | 1 << 21, *header[1:]),
             'request low bits':          word(*self.SYNC, header[0], header[1], 1, *header[3:]),
             'completer on a request':    word(*self.SYNC, *header[:3], header[3] | 1, header[4]),
             'attribute literal high':    word(*self.SYNC, *header[:4], 1 << 12),
@@ -268,6 +267,16 @@ class Malformed(unittest.TestCase):
     def test_well_formed_reference(self):
         header = [(0b001 << 29) | (1 << 26) | (1 << 23), 0x30 << 24, 0, 0x0300 << 16, 0]
         self.assertEqual(len(decode([word(*self.SYNC, *header)])), 2)
+
+    def test_skip_count_and_latency_drop_flag(self):
+        header = [(0b001 << 29) | (1 << 26) | (1 << 23) | (3 << 21), 0x30 << 24, 0, 0x0300 << 16, 0]
+        self.assertEqual(headers(decode([word(*self.SYNC, *header)]))[0].skipped, 3)
+        latency = [(0b011 << 29) | (1 << 27) | (1 << 21) | 5, 0x0100 << 16, 42]
+        record = decode([word(*latency)])[0]
+        self.assertTrue(record.dropped)
+        self.assertEqual(record.latency, 42)
+        with self.assertRaises(DecodeError):
+            decode([word(0b011 << 29 | 1 << 20, 0, 0)])
 
 
 class LatencyRecords(unittest.TestCase):
