@@ -12,12 +12,13 @@ SIM_BENCH  := tb/trc_tb_if.sv tb/trc_tb_pkg.sv tb/trc_tb_tracker_pkg.sv tb/trc_t
 SIM_TESTS  := workload ready_random overflow byte_accounting queue_drop collision \
               long_latency core_reset trace_reset apb_reset registers dictionary
 SIM_PERIOD := 1
+SIM_SEED   ?= 1
 
 # One run: its log, its time, and a verdict from the last line. The
 # simulator's own closing lines start with a dash and are skipped.
 define sim_run
 start=$$(date +%s.%N); \
-$(SIM_BINARY) +test=$(1) +period_ns=$(SIM_PERIOD) > $(SIM_WORK)/$(1).log 2>&1; \
+$(SIM_BINARY) +test=$(1) +period_ns=$(SIM_PERIOD) +seed=$(SIM_SEED) > $(SIM_WORK)/$(1).log 2>&1; \
 seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 if [ "$$(grep -v '^- ' $(SIM_WORK)/$(1).log | tail -n 1)" = "BENCH PASS" ] && \
    ! grep -q -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' $(SIM_WORK)/$(1).log; then \
