@@ -29,7 +29,7 @@ R1   with trace_ready registered, the  high      trace_ready drives the output r
      sends one word twice and skips              two-word prefetch buffer behind it
      the next, and the only safe
      variant drains 50%
-R2   the word holding a new literal    high      every loss clears the three dictionaries  +test=overflow,
+R2   the word holding a new literal    high      every loss clears the three dictionaries  +test=trace_reset,
      is lost, a later record sends               and flips the epoch, old-epoch records    make model-test
      its index, and the decoder's                are discarded, and a loss marker and a
      dictionaries and time base stay             time sync record follow
@@ -70,8 +70,8 @@ R12  a tag reused within two cycles    medium    operations keep arrival order p
      of its last completion loses its            and a completion does not clear a valid   +test=collision
      new valid bit                               bit set by a younger allocation
 S1   a trace reset with nothing lost   high      every cause of a loss marker, trace       +test=trace_reset,
-     clears the decoder's                        reset included, flips the epoch and       +test=overflow,
-     dictionaries but not the                    clears the dictionaries, and the packer   make model-test
+     clears the decoder's                        reset included, flips the epoch and       make model-test
+     dictionaries but not the                    clears the dictionaries, and the packer
      coder's, and old-epoch records              discards old-epoch records in its stages
      inside the packer escape the                and its partly filled word
      discard
@@ -89,13 +89,20 @@ S4   27 bits of inbound time wrap at   medium    a two-bit saturating wrap count
      134 ms, inside the PCIe                     inbound entry makes latency exact to      make model-test
      completion timeout ranges                   3 x 2^26 cycles (201 ms), with a
                                                  saturated flag beyond
-S5   four-entry bank queues drop       high      depth raised to 8, but no practical       open, +test=queue_drop
-     completions at two completions              depth removes drops at critical load, so  covers the recovery
-     per cycle                                   it stays open as a weakness
+S5   four-entry bank queues drop       high      depth 8 was tried and cost 2,000 flops    open, +test=queue_drop
+     completions at two completions              for 2.8% in place of 5.0%; no practical   covers the recovery
+     per cycle                                   depth removes drops at critical load, so
+                                                 the planned 4 stays and the finding
+                                                 stays open as a weakness
 S6   first-slot acceptance after a     high      core_rst_n is released synchronously to   sign-off timing of the func
      core reset rests on a release               core_clk with input delays of 30 and      mode, +test=core_reset
      edge that timing does not check             400 ps, and recovery and removal are
                                                  checked at its synchronizer
+V1   under the sustained workload      high      passed slots beyond the packer's grant    +test=workload,
+     every cycle lost a coded record,            are skipped before coding, counted and    +test=overflow
+     each loss restarted the                     announced, and a full FIFO holds the
+     dictionaries, and the trace port            packer instead of losing a word
+     drained 14.8% of trace cycles
 ===  ================================  ========  ========================================  ============================
 
 2 Second review
@@ -133,7 +140,8 @@ specification, section 4.3).
 
 S5. At two completions per cycle with random tags each outbound bank is at
 critical load, and a four-entry queue drops about 5% of lookups. Depth 8
-brings that to 2.8%, and the rate falls only as 1/(4(D + 1)) (Navelwort-TRC
+would bring that to 2.8% for about 2,000 more flops, and the rate falls only
+as 1/(4(D + 1)) (Navelwort-TRC
 specification, section 6). Drops are counted and recovered, and the finding
 stays open as a weakness against checking every completion.
 

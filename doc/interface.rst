@@ -82,7 +82,7 @@ Requester ID   DW1[31:16] (requests),     filter, coder, tracker
                DW2[31:16] (completions)
 Tag[7:0]       DW1[15:8] (requests),      tracker, coder
                DW2[15:8] (completions)
-Last, first BE DW1[7:4], DW1[3:0]         tracker
+Byte enables   DW1[7:0], last BE in 7:4   tracker
 Address        DW2[31:2] (3 DW),          filter, coder, tracker
                DW2, DW3[31:2] (4 DW)
 Completer ID   DW1[31:16] (completions)   coder
@@ -162,7 +162,7 @@ address   name            type  reset          function
 0x018     TIME_LO         RO                   timestamp counter, bits 31:0
 0x01C     TIME_HI         RO                   timestamp counter, bits 47:32
 0x100+    RULE registers                       eight rules, 0x20 apart (2.1)
-0x200+    COUNT registers RO    0              counters, 4 apart (2.3)
+0x200+    counters        RO    0              seventeen counters, 4 apart (2.3)
 ========  ==============  ====  =============  ===========================================
 
 2.1 Rules

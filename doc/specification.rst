@@ -34,8 +34,8 @@ The RTL has two parameters.
 ================  =======  ====================================================
 parameter         value    function
 ================  =======  ====================================================
-DICT_DEPTH        16       entries in each dictionary, 8 to 32 (section 8)
-BANK_QUEUE_DEPTH  8        entries in each tag-table bank queue (section 6)
+DICT_DEPTH        8        entries in each dictionary, 8 to 32 (section 8)
+BANK_QUEUE_DEPTH  4        entries in each tag-table bank queue (section 6)
 ================  =======  ====================================================
 
 2 Interfaces
@@ -197,31 +197,39 @@ The trace drain of 6.4 DW per ns carries at most 6.4 / 3 = 2.1 headers per ns
 when all fields hit their dictionaries, and 6.4 / 7 = 0.9 headers per ns
 when all are literals. That is 53% and 23% of the four headers per core
 cycle that the taps can present, before any latency or time sync record.
-Loss is therefore a normal outcome under sustained load, and the design
-counts and marks it instead of treating it as an error. The FIFO absorbs
-bursts. At the packer's rate of one word per core cycle against 0.8 words
-drained, it fills from empty in 64 / 0.2 = 320 core cycles.
+Under sustained load the block must therefore give up slots, and it counts
+and marks each one instead of treating it as an error. It gives them up
+before coding, so that the coder's dictionaries never differ from the
+decoder's. The FIFO absorbs bursts. At the packer's rate of one word per core
+cycle against 0.8 words drained, it fills from empty in 64 / 0.2 = 320 core
+cycles, and from then on the packer holds its word and the coder skips slots.
 
-5.3 Loss model
---------------
+5.3 Admission and loss
+----------------------
 
-Records and words are lost at the points below. Each loss is counted, and
-the losses in the packer and the FIFO start a new epoch (interface
-specification, sections 2.4 and 3.6).
+The packer grants the coder up to four records in each cycle from the free
+space of its record queue, less what the coder already holds (interface
+specification, section 3.7). Passed slots beyond the grant are skipped before
+any dictionary lookup. A full FIFO makes the packer hold its complete word,
+its queue fills, and the grant falls to zero, so a complete word is never
+discarded. Slots and records are given up at the points below.
 
-====================  ========================================  ============  ========================
-point                 what is lost                              counter       mark in the trace
-====================  ========================================  ============  ========================
-packer                records that it cannot place, and         LOST_RECORDS  loss marker, new epoch
-                      records of the old epoch after a loss
-trace FIFO            a word that finds the FIFO full or the    LOST_WORDS    loss marker, new epoch
-                      trace side in reset
-tracker bank queue    an allocation or a lookup                 QUEUE_DROPS   lost flag in the entry's
-                                                                              latency record
-tracker record queue  a latency record                          RECORD_DROPS  none
-====================  ========================================  ============  ========================
+======================  ====================================  =============  ===========================
+point                   what is given up                      counter        mark in the trace
+======================  ====================================  =============  ===========================
+coder input             passed slots beyond the grant         SKIPPED_SLOTS  skip count in the next
+                                                                             header record
+packer                  header and time sync records of the   LOST_RECORDS   loss marker, new epoch
+                        old epoch at a trace or core reset
+packer, trace in reset  words closed while the trace side     LOST_WORDS     loss marker, new epoch
+                        is in reset
+tracker bank queue      an allocation or a lookup             QUEUE_DROPS    lost flag in the entry's
+                                                                             latency record
+record queues           a latency record                      RECORD_DROPS   drop flag in the next
+                                                                             latency record
+======================  ====================================  =============  ===========================
 
-A trace reset also starts a new epoch when no word was lost, because the
+A trace reset starts a new epoch whether or not a word was lost, because the
 decoder clears its dictionaries at the loss marker that follows it. Latency
 records carry no dictionary index and are not discarded for their epoch.
 
@@ -266,10 +274,13 @@ The rate falls only as 1/D, so no practical depth removes drops at critical
 load. With all tags even, one bank receives both completions of each cycle,
 its queue fills after D cycles, and half of the completions after that are
 dropped. The inbound table spreads the transmit tap's two completions per
-cycle over four banks, which is half load, and the same model gives about
-3 x 10^-9 of lookups dropped at depth 8.
+cycle over four banks, which is half load, where a depth of 4 drops a small
+fraction of lookups only in bursts.
 
-The design takes a depth of 8 (BANK_QUEUE_DEPTH). Each drop is counted in
+The design takes a depth of 4 (BANK_QUEUE_DEPTH), the planned value. A depth
+of 8 was tried in the first synthesis and cost about 2,000 flops across the
+six banks for a drop rate of 2.8% in place of 5.0%, while the block was
+already three times its planned size. Each drop is counted in
 QUEUE_DROPS, the entry is marked lost, and the tracker recovers as the
 interface specification, section 4.4, states, without a false byte error. A
 lost entry whose last completion was also dropped stays valid until the next
@@ -338,8 +349,19 @@ entry, or 750 placed. Removing the 6,000 excess placed cells takes about
 eight entries, and part of the coder does not scale with depth, which points
 to a depth of 8 to 12. The cells are counted at the first synthesis, the
 growth factor is measured at the first placement with scan, and DICT_DEPTH
-is then set to bring the placed standard cells nearest 48,000. The count,
-the factor and the depth are set by those runs.
+is then set to bring the placed standard cells nearest 48,000.
+
+The first synthesis (run 1, DICT_DEPTH 16, bank queues of 8) gave 141,243
+cells and 19,993 flops, and its placement 137,925 standard cells, a growth of
+0.98 before any clock tree or hold buffer. The unit counts from their own
+trial synthesis show where the plan fell short: the filter about 16,000 (its
+64 address compares of 64 bits), the coder about 16,000 at depth 8 and
+23,000 at depth 16 (about 870 cells per entry over the three dictionaries,
+and about 9,000 for the four-slot forwarding), the tracker about 61,000
+(per-bank queues and per-entry flops), the packer about 16,000 after the
+admission change, and the APB registers about 9,000 (1,432 rule flops).
+DICT_DEPTH is therefore set to 8, the end of the allowed range nearest
+48,000 cells, and the size stays an open item (section 15).
 
 9 Floorplan
 ===========
@@ -609,8 +631,8 @@ run                    checks
 =====================  =========================================================================
 +test=workload         sustained traffic on all slots, ``FIGURE trace_drain_pct``, power activity
 +test=ready_random     trace_ready at random, each word delivered once and in order
-+test=overflow         FIFO and packer loss, decoding after each loss marker, a loss between a
-                       literal and its first index
++test=overflow         sustained overload with the FIFO full, skipped slots counted and
+                       announced, no loss
 +test=byte_accounting  1-byte read, configuration read and write, UR, CAS, split read, straddled
                        pair, completions under an address-window rule
 +test=queue_drop       full bank queues, dropped lookups, allocations and last completions
@@ -618,7 +640,8 @@ run                    checks
                        inbound collision, unexpected completions
 +test=long_latency     time base preset by TIME_LOAD, latencies past 2^27 and 3 x 2^26 cycles
 +test=core_reset       core reset alone in mid-traffic, slot and APB transfer right after release
-+test=trace_reset      trace reset alone, with and without a lost word, transfer after release
++test=trace_reset      trace reset alone under traffic and on an idle link, decoding after the
+                       loss marker, a loss between a literal and its first index
 +test=apb_reset        APB reset alone in mid-traffic, transfer in the first cycle after release
 +test=registers        register map, errors, rule write timing, counter reads, idle flush
 +test=dictionary       same-cycle inserts in slot order, pointer wrap, all three dictionaries
@@ -639,8 +662,16 @@ reset.
 ==================
 
 The tracker cannot check every completion at a sustained two completions per
-cycle. About 2.8% of outbound lookups are dropped with random tags, and with
+cycle. About 5.0% of outbound lookups are dropped with random tags, and with
 all tags even half of the completions are dropped once a queue has filled
 (section 6). Drops are counted and recovered, and a deeper queue reduces
 them only as 1/D. This remains open against the aim of checking every
 completion.
+
+The design is about three times its planned size of 48,000 placed cells at
+the smallest dictionary depth (section 8). Its function is as specified, and
+the size is listed as an open item.
+
+Under sustained load the coder skips the slots that the packer cannot take
+(section 5.3). The skipped slots are counted and announced, but their headers
+do not reach the trace.
