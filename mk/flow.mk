@@ -1,0 +1,120 @@
+# ----------------------------------------------------------------------
+# flow.mk  Physical flow from RTL through detailed placement
+# ----------------------------------------------------------------------
+
+FLOW_WORK    := $(abspath $(BUILD))/flow
+FLOW_RESULTS := $(FLOW_WORK)/results
+FLOW_KEYS    := $(FLOW_WORK)/keys
+FLOW_CONFIG  := $(CURDIR)/flow/config.mk
+DESIGN_JSON  ?= $(CURDIR)/design.json
+FLOW_SDC     ?= $(CURDIR)/constraints/func.sdc
+
+# The platform overwrites DONT_USE_CELLS, so the scan-less DFFHQx4 is
+# barred here on the command line.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_CONFIG) \
+  WORK_HOME=$(FLOW_WORK) \
+  RESULTS_DIR=$(FLOW_RESULTS) \
+  LOG_DIR=$(FLOW_WORK)/logs \
+  REPORTS_DIR=$(FLOW_WORK)/reports \
+  OBJECTS_DIR=$(FLOW_WORK)/objects \
+  DESIGN_JSON=$(DESIGN_JSON) \
+  FLOW_SDC=$(FLOW_SDC) \
+  NUM_CORES=8 \
+  DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+
+.PHONY: synth floorplan place ci-place early check-floorplan check-floorplan-fault flow-clean flow-keys
+
+synth:     $(FLOW_RESULTS)/1_synth.odb
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+place:     $(FLOW_RESULTS)/3_place.odb
+
+# ----------------------------------------------------------------------
+# Content keys
+# ----------------------------------------------------------------------
+
+# A stage runs again when the hash of its inputs changes, whatever the
+# file dates say. Each key also holds the key of the stage before it, and
+# the settings up to the section of the stage that follows.
+$(FLOW_KEYS)/synth.key:     KEY_FILES = $(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl
+$(FLOW_KEYS)/floorplan.key: KEY_FILES = flow/pins.tcl flow/scan_replace.tcl flow/macros.tcl flow/pdn.tcl
+$(FLOW_KEYS)/global.key:    KEY_FILES = flow/scan_stitch.tcl
+$(FLOW_KEYS)/place.key:     KEY_FILES =
+
+$(FLOW_KEYS)/synth.key:     KEY_UNTIL = Floorplan
+$(FLOW_KEYS)/floorplan.key: KEY_UNTIL = Placement
+
+$(FLOW_KEYS)/floorplan.key: $(FLOW_KEYS)/synth.key
+$(FLOW_KEYS)/global.key:    $(FLOW_KEYS)/floorplan.key
+$(FLOW_KEYS)/place.key:     $(FLOW_KEYS)/global.key
+
+$(FLOW_KEYS)/%.key: FORCE
+	@mkdir -p $(@D)
+	@{ echo '$(ORFS)'; cat $(filter %.key,$^) /dev/null; sha256sum $(KEY_FILES) $(FLOW_SDC); \
+	  awk '$$0 == "# $(KEY_UNTIL)" { exit } { print }' $(FLOW_CONFIG); } > $@.text
+	@sha256sum < $@.text > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: $* inputs changed"; fi
+
+.PHONY: FORCE
+FORCE:
+
+flow-keys: $(FLOW_KEYS)/place.key
+
+# ----------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------
+
+# Wall time of every stage goes to stage_times.txt
+define timed
+	@start=$$(date +%s); \
+	$(ORFS) $(2) || exit 1; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(FLOW_WORK)/stage_times.txt
+endef
+
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_KEYS)/synth.key
+	$(call timed,synth,do-yosys do-1_synth)
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_KEYS)/floorplan.key $(FLOW_RESULTS)/1_synth.odb
+	$(call timed,floorplan,do-floorplan)
+
+$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_KEYS)/global.key $(FLOW_RESULTS)/2_floorplan.odb
+	$(call timed,global_place,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_KEYS)/place.key $(FLOW_RESULTS)/3_3_place_gp.odb
+	$(call timed,place,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+
+# ----------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------
+
+# The checks run in the flow's own environment, so that they see the
+# settings that the stages used.
+ci-place: $(FLOW_RESULTS)/3_3_place_gp.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl RUN_LOG_NAME_STEM=3_3_ci_checks
+
+early: $(FLOW_RESULTS)/3_3_place_gp.odb
+	signoff run $(SIGNOFF_CFG) --early $<
+
+CHECK_PLACED_DB ?= $(FLOW_RESULTS)/3_3_place_gp.odb
+
+check-floorplan: $(FLOW_RESULTS)/3_3_place_gp.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_3_check_floorplan \
+	  FLOORPLAN_DB=$(FLOW_RESULTS)/2_floorplan.odb PLACED_DB=$(CHECK_PLACED_DB)
+
+# The floorplan check must fail on a block with a mirrored macro
+check-floorplan-fault: $(FLOW_RESULTS)/3_3_place_gp.odb
+	@mkdir -p $(FLOW_WORK)/faults
+	PLACED_DB=$< FAULT_DB=$(FLOW_WORK)/faults/flipped_macro.odb \
+	  openroad -no_init -no_splash -exit tests/faults/flipped_macro.tcl
+	@if $(MAKE) --no-print-directory check-floorplan CHECK_PLACED_DB=$(FLOW_WORK)/faults/flipped_macro.odb \
+	  > $(FLOW_WORK)/faults/flipped_macro.log 2>&1; then \
+	  echo "check-floorplan-fault: a mirrored macro passed"; exit 1; fi
+	grep "FAIL outbound_bank1 is R0, not MY" $(FLOW_WORK)/faults/flipped_macro.log
+
+flow-clean:
+	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports \
+	  $(FLOW_WORK)/objects $(FLOW_KEYS) $(FLOW_WORK)/stage_times.txt
