@@ -86,9 +86,10 @@ S3   an inbound collision has no       medium    the newest allocation replaces 
                                                  completion gives an unexpected record,
                                                  not a byte error
 S4   27 bits of inbound time wrap at   medium    a two-bit saturating wrap count per       +test=long_latency,
-     134 ms, inside the PCIe                     inbound entry makes latency exact to      make model-test
-     completion timeout ranges                   3 x 2^26 cycles (201 ms), with a
-                                                 saturated flag beyond
+     134 ms, inside the PCIe                     inbound entry keeps latency exact to      make model-test
+     completion timeout ranges                   2^27 cycles (134 ms) and flags any
+                                                 longer one it cannot resolve as
+                                                 saturated, never short
 S5   four-entry bank queues drop       high      depth 8 was tried and cost 2,000 flops    open, +test=queue_drop
      completions at two completions              for 2.8% in place of 5.0%; no practical   covers the recovery
      per cycle                                   depth removes drops at critical load, so
@@ -134,8 +135,9 @@ counted, and a completion of the older request is reported as unexpected
 
 S4. With 27 bits of time at 1 GHz the inbound latency wraps at 134 ms, and a
 PCIe completion timeout can be set longer than that, so a late completion
-would report a short latency. A two-bit wrap count in flip-flops extends the
-exact range to 201 ms and flags anything longer as saturated (interface
+would report a short latency. A two-bit wrap count in flip-flops resolves
+latencies up to 134 ms in every case and up to 201 ms in most, and flags
+the rest as saturated instead of reporting them short (interface
 specification, section 4.3).
 
 S5. At two completions per cycle with random tags each outbound bank is at

@@ -521,8 +521,11 @@ in each core cycle in which bit 26 of the time differs from its value in the
 cycle before. With the 27-bit difference L, the latency is L for a count of 0
 or 1, L + 2^27 for a count of 2 when L is below 2^26 (else L), and for a count
 of 3 the saturated flag is set and the latency field holds 3 x 2^26. The
-latency is thus exact up to 3 x 2^26 cycles (201 ms). The outbound table keeps
-42 bits of request time and needs no wrap count.
+latency is thus exact up to 2^27 cycles (134 ms) in every case, and up to
+3 x 2^26 cycles (201 ms) when the count reads 2. From 2^27 cycles on, the count
+can read 3, and the record is then flagged as saturated, so a long latency is
+never reported short. The outbound table keeps 42 bits of request time and
+needs no wrap count.
 
 4.4 Banks, queues and loss
 --------------------------

@@ -288,8 +288,9 @@ allocation to it. The unchecked completions remain an open weakness
 (section 15).
 
 The inbound table's 27 bits of request time and two-bit wrap count make its
-latency exact up to 3 x 2^26 cycles (201 ms), and a longer one is flagged as
-saturated. The outbound table keeps 42 bits.
+latency exact up to 2^27 cycles (134 ms), and up to 3 x 2^26 cycles (201 ms)
+when the wrap count reads 2. A latency that the count cannot resolve is
+flagged as saturated, never reported short. The outbound table keeps 42 bits.
 
 7 Memories
 ==========
