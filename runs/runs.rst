@@ -19,4 +19,5 @@ standard cells without taps, fill or macros.
    run   commit      stage reached       WNS ps    TNS ns    hold  overflow  DRC  area um2   record
    ====  ==========  ==================  ========  ========  ====  ========  ===  =========  ==============================
    1     see record  detailed placement  -68       -18.4     --    --        --   19,893     run01_trial_placement.rst
+   2     2ed579e     detailed placement  -21.8     -0.13     --    --        --   17,404     run02_depth8_placement.rst
    ====  ==========  ==================  ========  ========  ====  ========  ===  =========  ==============================
