@@ -89,5 +89,7 @@ The floorplan and scan check passed on this run::
 
 Stage times with 8 threads were 730 s for synthesis, 430 s for the
 floorplan, 1,237 s for global placement and 1,204 s for repair and detailed
-placement. The CI placement checks and the early sign-off run were not
-repeated on this database. Nothing after detailed placement was run.
+placement. The early sign-off run on this database passed lock, placement
+(taps), constrained, exceptions and sdc (SIGNOFF PARTIAL, 79,824 timed
+endpoints, 30 exceptions). The CI placement checks were not repeated on it.
+Nothing after detailed placement was run.
