@@ -480,11 +480,23 @@ read path (section 13.2). The offsets follow these rules:
 - Each offset is achieved within 15 ps of its plan at each corner.
 - An offset set by hold is sized at the fast corner, where the macros' 55 ps
   derated hold binds.
-- An early group is built by moving its sinks to an upstream net of the tree
-  and trimming with delay cells, and a late group by delay cells on its leaf
-  nets, ahead of timing repair.
+- An early group is built by moving its sinks to an upstream net of the tree,
+  and a late group by delay cells on its leaf nets, ahead of timing repair.
 - A late group's latency is reported beside the insertion delay and is not
   part of it.
+
+Each group is built bank by bank, ahead of timing repair. A bank's read
+and forward registers get a subtree of two stages, a BUFx12 root at their
+centroid and a BUFx4 for each set of registers that shared one leaf of the
+tree. A macro's two clock pins hang on a BUFx4 root alone. The root's input
+takes the ungated core_clk tree net whose driver arrival, plus the
+subtree's stage and 0.3 ps/um for the wire to the root, comes nearest the
+target, with a penalty of 0.1 ps/um for distance, within 200 um and with
+at most four roots a net. Each of eight rounds measures every subtree and
+moves a root that is more than 5 ps off to a net that it has not tried.
+Each root then returns to the best net that it tried, and a subtree still
+early by more than 8 ps gets BUFx2 delay cells ahead of its root. Leaf
+buffers that lose every sink are removed.
 
 The offsets are planned from placed timing of the read path, the write path
 and macro input hold in the first clock-tree run. That run sets their values,

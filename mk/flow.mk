@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# flow.mk  Physical flow from RTL through detailed placement
+# flow.mk  Physical flow from RTL to GDS
 # ----------------------------------------------------------------------
 
 FLOW_WORK    := $(abspath $(BUILD))/flow
@@ -27,11 +27,16 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 
-.PHONY: synth floorplan place ci-place early check-floorplan check-floorplan-fault flow-clean flow-keys
+.PHONY: clock-report clock-report-fault clock-measure
+.PHONY: synth floorplan place cts grt route final ci-place early check-floorplan check-floorplan-fault flow-clean flow-keys
 
 synth:     $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place:     $(FLOW_RESULTS)/3_place.odb
+cts:       $(FLOW_RESULTS)/4_cts.odb
+grt:       $(FLOW_RESULTS)/5_1_grt.odb
+route:     $(FLOW_RESULTS)/5_route.odb
+final:     $(FLOW_RESULTS)/6_final.gds
 
 # ----------------------------------------------------------------------
 # Content keys
@@ -44,13 +49,27 @@ $(FLOW_KEYS)/synth.key:     KEY_FILES = $(DESIGN_JSON) $(RTL_FILES) flow/synth.t
 $(FLOW_KEYS)/floorplan.key: KEY_FILES = flow/pins.tcl flow/scan_replace.tcl flow/macros.tcl flow/pdn.tcl
 $(FLOW_KEYS)/global.key:    KEY_FILES = flow/scan_stitch.tcl
 $(FLOW_KEYS)/place.key:     KEY_FILES =
+$(FLOW_KEYS)/cts.key:       KEY_FILES = flow/clock_prepare.tcl flow/clock_plan.tcl flow/clock_schedule.tcl \
+                                        flow/shift_hold.tcl constraints/shift.sdc
+$(FLOW_KEYS)/grt.key:       KEY_FILES =
+$(FLOW_KEYS)/route.key:     KEY_FILES =
+$(FLOW_KEYS)/final.key:     KEY_FILES = flow/final_prepare.tcl
 
 $(FLOW_KEYS)/synth.key:     KEY_UNTIL = Floorplan
 $(FLOW_KEYS)/floorplan.key: KEY_UNTIL = Placement
+$(FLOW_KEYS)/global.key:    KEY_UNTIL = Clock tree
+$(FLOW_KEYS)/place.key:     KEY_UNTIL = Clock tree
+$(FLOW_KEYS)/cts.key:       KEY_UNTIL = Routing
+$(FLOW_KEYS)/grt.key:       KEY_UNTIL = Finishing
+$(FLOW_KEYS)/route.key:     KEY_UNTIL = Finishing
 
 $(FLOW_KEYS)/floorplan.key: $(FLOW_KEYS)/synth.key
 $(FLOW_KEYS)/global.key:    $(FLOW_KEYS)/floorplan.key
 $(FLOW_KEYS)/place.key:     $(FLOW_KEYS)/global.key
+$(FLOW_KEYS)/cts.key:       $(FLOW_KEYS)/place.key
+$(FLOW_KEYS)/grt.key:       $(FLOW_KEYS)/cts.key
+$(FLOW_KEYS)/route.key:     $(FLOW_KEYS)/grt.key
+$(FLOW_KEYS)/final.key:     $(FLOW_KEYS)/route.key
 
 $(FLOW_KEYS)/%.key: FORCE
 	@mkdir -p $(@D)
@@ -62,7 +81,7 @@ $(FLOW_KEYS)/%.key: FORCE
 .PHONY: FORCE
 FORCE:
 
-flow-keys: $(FLOW_KEYS)/place.key
+flow-keys: $(FLOW_KEYS)/final.key
 
 # ----------------------------------------------------------------------
 # Stages
@@ -86,6 +105,21 @@ $(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_KEYS)/global.key $(FLOW_RESULTS)/2_floo
 
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_KEYS)/place.key $(FLOW_RESULTS)/3_3_place_gp.odb
 	$(call timed,place,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+
+# The functional SDC holds scan_en low, so the shift paths get their hold
+# repair in a step of their own, which writes 4_cts.odb
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_KEYS)/cts.key $(FLOW_RESULTS)/3_place.odb
+	$(call timed,cts,do-4_1_cts)
+	$(call timed,shift_hold,run RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold SHIFT_SDC=$(CURDIR)/constraints/shift.sdc)
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_KEYS)/grt.key $(FLOW_RESULTS)/4_cts.odb
+	$(call timed,global_route,do-5_1_grt)
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_KEYS)/route.key $(FLOW_RESULTS)/5_1_grt.odb
+	$(call timed,detailed_route,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_KEYS)/final.key $(FLOW_RESULTS)/5_route.odb
+	$(call timed,final,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
 
 # ----------------------------------------------------------------------
 # Checks
@@ -118,3 +152,45 @@ check-floorplan-fault: $(FLOW_RESULTS)/3_3_place_gp.odb
 flow-clean:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports \
 	  $(FLOW_WORK)/objects $(FLOW_KEYS) $(FLOW_WORK)/stage_times.txt
+
+# ----------------------------------------------------------------------
+# Clock report
+# ----------------------------------------------------------------------
+
+CLOCK_WORK    := $(FLOW_WORK)/clock
+CLOCK_CORNERS := SS TT FF
+
+# Routed block with its extracted parasitics, one corner a session
+clock-report: $(FLOW_RESULTS)/6_final.gds
+	@mkdir -p $(CLOCK_WORK)
+	@failed=0; for corner in $(CLOCK_CORNERS); do \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_$$corner \
+	    CLOCK_CORNER=$$corner CLOCK_DB=$(FLOW_RESULTS)/6_final.odb CLOCK_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	    CLOCK_MEASURE=0 CLOCK_REPORT=$(CLOCK_WORK)/clock_report_$$corner.txt > /dev/null || failed=1; \
+	  cat $(CLOCK_WORK)/clock_report_$$corner.txt; \
+	done; exit $$failed
+
+# The report must fail on a plan that is 20 ps off at every corner
+CLOCK_FAULT := $(CLOCK_WORK)/fault
+
+clock-report-fault: $(FLOW_RESULTS)/6_final.gds
+	@mkdir -p $(CLOCK_FAULT)
+	@if $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_fault \
+	  CLOCK_CORNER=SS CLOCK_DB=$(FLOW_RESULTS)/6_final.odb CLOCK_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	  CLOCK_MEASURE=0 CLOCK_PLAN=$(CURDIR)/tests/faults/clock_plan_shift.tcl CLOCK_REPORT=$(CLOCK_FAULT)/clock_report_SS.txt \
+	  > $(CLOCK_FAULT)/clock_report.log 2>&1; then \
+	  echo "clock-report-fault: a plan 20 ps off passed"; exit 1; fi
+	@grep 'outbound_macros .* FAIL' $(CLOCK_FAULT)/clock_report_SS.txt
+
+# The tree stage's offsets, from which the plan in scripts/clock_offsets.tcl
+# is taken. A corner that fails on insertion or skew is still measured.
+clock-measure: $(FLOW_RESULTS)/4_cts.odb
+	@mkdir -p $(CLOCK_WORK)
+	@for corner in $(CLOCK_CORNERS); do \
+	  rm -f $(CLOCK_WORK)/clock_measure_$$corner.txt; \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_measure_$$corner \
+	    CLOCK_CORNER=$$corner CLOCK_DB=$(FLOW_RESULTS)/4_cts.odb CLOCK_SPEF= \
+	    CLOCK_MEASURE=1 CLOCK_REPORT=$(CLOCK_WORK)/clock_measure_$$corner.txt > /dev/null; \
+	  test -s $(CLOCK_WORK)/clock_measure_$$corner.txt || { echo "clock-measure: no report at $$corner"; exit 1; }; \
+	  cat $(CLOCK_WORK)/clock_measure_$$corner.txt; \
+	done

@@ -1,0 +1,48 @@
+# ----------------------------------------------------------------------
+# cells.mk  Hold-buffer area, SLVT share and utilization of the block
+# ----------------------------------------------------------------------
+
+# This file is read before flow.mk, so FLOW_RESULTS is used in recipes
+# only, where it is known, and never in a rule's prerequisites.
+CELLS_WORK     := $(BUILD)/checks/cells
+CELLS_FAULT    := $(CELLS_WORK)/fault
+CELLS_FAULTS   := slvt_swap hold_area
+
+# check-cells-db and check-cells-fault take these as given and build
+# nothing of the flow
+CELLS_DB       ?= $(FLOW_RESULTS)/6_final.odb
+CELLS_START_DB ?=
+CELLS_REPORT   ?= $(CELLS_WORK)/cells_report_$(basename $(notdir $(CELLS_DB))).txt
+
+# $(call cells_check,database,start database or nothing,report)
+cells_check = CELLS_DB=$(abspath $(1)) CELLS_START_DB=$(if $(2),$(abspath $(2))) CELLS_REPORT=$(abspath $(3)) \
+  openroad -no_init -no_splash -threads 4 -exit scripts/check_cells.tcl
+
+.PHONY: check-cells check-cells-db check-cells-fault
+
+# The final database, built first, against the floorplan's
+check-cells:
+	@if [ "$(origin CELLS_DB)" = "command line" ]; then \
+	  echo "check-cells: checks the flow's final database; use check-cells-db CELLS_DB=$(CELLS_DB)"; exit 1; fi
+	@$(MAKE) --no-print-directory $(FLOW_RESULTS)/6_final.gds
+	@mkdir -p $(CELLS_WORK)
+	@$(call cells_check,$(FLOW_RESULTS)/6_final.odb,$(FLOW_RESULTS)/2_floorplan.odb,$(CELLS_WORK)/cells_report.txt)
+
+check-cells-db:
+	@mkdir -p $(CELLS_WORK)
+	@$(call cells_check,$(CELLS_DB),$(CELLS_START_DB),$(CELLS_REPORT))
+
+# The check must fail on a block with too many SLVT cells and on one
+# with too much hold-buffer area
+check-cells-fault:
+	@test -f $(CELLS_DB) || { echo "check-cells-fault: no database $(CELLS_DB)"; exit 1; }
+	@mkdir -p $(CELLS_FAULT)
+	@for fault in $(CELLS_FAULTS); do \
+	  CELLS_DB=$(abspath $(CELLS_DB)) FAULT_DB=$(abspath $(CELLS_FAULT))/$$fault.odb \
+	    openroad -no_init -no_splash -threads 4 -exit tests/faults/$$fault.tcl > $(CELLS_FAULT)/$$fault.write.log 2>&1 \
+	    || { tail -n 20 $(CELLS_FAULT)/$$fault.write.log; exit 1; }; \
+	  if $(call cells_check,$(CELLS_FAULT)/$$fault.odb,,$(CELLS_FAULT)/$$fault.report.txt) > $(CELLS_FAULT)/$$fault.log 2>&1; then \
+	    echo "check-cells-fault: the $$fault block passed"; exit 1; fi; \
+	done
+	@grep '^slvt_share_pct .* FAIL ' $(CELLS_FAULT)/slvt_swap.log
+	@grep '^hold_buffer_area_pct .* FAIL ' $(CELLS_FAULT)/hold_area.log
