@@ -11,10 +11,15 @@ Navelwort-TRC integration notes
 
 Navelwort-TRC is delivered as one routed hard block, ``navelwort_trc``, one
 instance for each root port. It abuts the controller along its north edge.
-The die is a 2:1 rectangle with the long side north, planned at 200.88 by
-100.44 um around a core of 192.24 by 96.12 um. The first synthesis confirms
-the size, and the outline is frozen with the RTL. The block uses M1 to M7 for signals and M8 and M9 for its
-supply straps, and the LEF view carries the obstructions.
+The die is a 2:1 rectangle with the long side north, 287.28 by 143.64 um
+(41,265 um2) around a core of 278.64 by 139.32 um, frozen with the RTL. The
+block uses M1 to M7 for signals and M8 and M9 for its supply straps, and the
+LEF view carries the obstructions.
+
+The block's GDS holds the standard cells, the grid and the routing. The ten
+register-file macros are the platform's fakeregfile models, which have no
+layout of their own, so the GDS leaves their outlines empty and the chip
+must merge a real memory layout in their place.
 
 2 Pins
 ======

@@ -372,20 +372,17 @@ DICT_DEPTH is therefore set to 8, the end of the allowed range nearest
 
 The outline is a 2:1 rectangle with the long side north, sized for a
 starting utilization of 52%, counted as cell and macro area over core area.
-With about 7,000 um2 of cells after synthesis with scan and 2,621.7 um2 of
-macros, the core size follows::
+Synthesis at DICT_DEPTH 8 (run 2) gave 16,182 um2 of cells, which the scan
+swap grows by 1,412 um2. With 2,621.7 um2 of macros the core size follows::
 
-    core area  = (7,000 + 2,621.7) / 0.52 = 18,500 um2
-    height     = sqrt(18,500 / 2)          =  96.2 um
-    width      = 2 x 96.2                  = 192.4 um
+    core area  = (16,182 + 1,412 + 2,621.7) / 0.52 = 38,876 um2
+    height     = sqrt(38,876 / 2)                   = 139.4 um
+    width      = 2 x 139.4                          = 278.8 um
 
-Rounded to the placement rows, the core is 192.24 by 96.12 um (356 rows of
-0.27 um) inside a 2:1 die of 200.88 by 100.44 um, which leaves a margin of
-4.32 um at the east and west and 2.16 um at the north and south.
-
-The 12,800 scan flops alone take about 4,670 um2 (0.3645 um2 for an SDFHx1),
-so the cell area rests mostly on the flop count. The first synthesis fixes
-the cell area, and the outline is frozen with the RTL.
+Rounded to the placement rows, the core is 278.64 by 139.32 um (516 rows of
+0.27 um) inside a 2:1 die of 287.28 by 143.64 um (41,265 um2), which leaves
+a margin of 4.32 um at the east and west and 2.16 um at the north and
+south. This outline is frozen with the RTL.
 
 9.2 Placement
 -------------
@@ -409,13 +406,17 @@ trace FIFO, four macros     two columns of two, flush with the         R0       
                             south-east corner
 ==========================  =========================================  ============  ============
 
+A FIFO macro is 28 um high, which is no multiple of the 48 nm M4 pitch. The
+upper macro of each column therefore stands 32 nm above the lower one, so
+that its M4 pins lie on the same tracks, and the router reaches them.
+
 The tag-table pairs stand back to back, and their pins face 15 um channels
 that hold the read registers and the update logic. With a channel at each
 side of each pair, shared between neighbours, the south row takes
 6 x 8.36 + 4 x 15 = 110.2 um. The two FIFO columns with the 15 um channel
 between them take 8.36 + 15 + 8.36 = 31.7 um, and their pins face west
-toward the packer. Together they use 141.9 um of the 192.24 um south edge.
-The tag macros rise 33.6 um and the FIFO columns 56.0 um into the 96.12 um
+toward the packer. Together they use 141.9 um of the 278.64 um south edge.
+The tag macros rise 33.6 um and the FIFO columns 56.0 um into the 139.32 um
 height.
 
 9.3 Pins
@@ -455,7 +456,8 @@ registers outside the scheduled groups. It is at most 350 ps on core_clk and
 trace_clk at the slow corner, and the skew among those registers is at most
 80 ps. The clock tree tool puts macro clock pins on a tree of their own by
 default. They are moved onto the register tree instead, so that the FIFO
-macros are balanced with the registers around them.
+macros are balanced with the registers around them. Each FIFO clock pin
+takes the nearest leaf of its clock that no other macro pin has taken.
 
 The tag tracker has four scheduled groups. Each is clocked at a planned
 offset from the nominal latency, with a written reason.
@@ -499,9 +501,49 @@ early by more than 8 ps gets BUFx2 delay cells ahead of its root. Leaf
 buffers that lose every sink are removed.
 
 The offsets are planned from placed timing of the read path, the write path
-and macro input hold in the first clock-tree run. That run sets their values,
-and its clock report gives insertion delay, skew and each group's planned
-and achieved offset per corner.
+and macro input hold, taken with ideal clocks on the placed database of run
+2. The slack at SS of the paths that a group's offset moves was as follows.
+
+=====================================  ========  =======
+path class at SS, ideal clocks         outbound  inbound
+=====================================  ========  =======
+read, macro to read register           435 ps    252 ps
+write, read register to macro          207 ps    265 ps
+other logic to macro input             201 ps    230 ps
+read register to other logic           283 ps    293 ps
+other logic to read register           n/a       163 ps
+macro input hold at FF                 -0.5 ps   -0.1 ps
+=====================================  ========  =======
+
+The plan below gives each offset at SS, which is the target that the
+builder works to, and at TT and FF, which follow from the SS target by the
+ratio that each group's own chain showed between the corners on the tree
+stage of run 3.
+
+================  =======  =======  =======  ==============================================
+group             SS       TT       FF       reason
+================  =======  =======  =======  ==============================================
+outbound macros   -70 ps   -54.9    -47.6    macro input hold at FF sat at zero before any
+                                             margin, and 48 ps at FF covers the 15 ps hold
+                                             margin with about 30 ps left for skew, which
+                                             saves hold buffers at about 80 inputs a macro.
+                                             With the loop group, the write path keeps
+                                             167 ps of its 207 and other logic into the
+                                             macro 131 of its 201.
+inbound macros    -70 ps   -57.3    -52.1    as for the outbound macros. The write path
+                                             keeps 225 ps of its 265 and other logic into
+                                             the macro 160 of its 230.
+outbound loop     -30 ps   -21.2    -16.5    returns 30 ps to the write path from the read
+                                             path, which keeps 475 ps after both offsets.
+inbound loop      -30 ps   -19.6    -14.7    as for the outbound loop. The inbound read path
+                                             keeps 292 ps and other logic into the read
+                                             registers 133 ps.
+================  =======  =======  =======  ==============================================
+
+The clock report (``make clock-report``) reads the routed block with its
+extracted parasitics, one corner a session and without the OCV derates. It
+gives insertion delay, skew and each group's planned and achieved offset
+per corner, and fails on any miss.
 
 11 Scan
 =======

@@ -49,8 +49,8 @@ $(FLOW_KEYS)/synth.key:     KEY_FILES = $(DESIGN_JSON) $(RTL_FILES) flow/synth.t
 $(FLOW_KEYS)/floorplan.key: KEY_FILES = flow/pins.tcl flow/scan_replace.tcl flow/macros.tcl flow/pdn.tcl
 $(FLOW_KEYS)/global.key:    KEY_FILES = flow/scan_stitch.tcl
 $(FLOW_KEYS)/place.key:     KEY_FILES =
-$(FLOW_KEYS)/cts.key:       KEY_FILES = flow/clock_prepare.tcl flow/clock_plan.tcl flow/clock_schedule.tcl \
-                                        flow/shift_hold.tcl constraints/shift.sdc
+$(FLOW_KEYS)/cts.key:       KEY_FILES = flow/clock_prepare.tcl flow/clock_plan.tcl flow/clock_schedule.tcl
+$(FLOW_KEYS)/shift.key:     KEY_FILES = flow/shift_hold.tcl constraints/shift.sdc
 $(FLOW_KEYS)/grt.key:       KEY_FILES =
 $(FLOW_KEYS)/route.key:     KEY_FILES =
 $(FLOW_KEYS)/final.key:     KEY_FILES = flow/final_prepare.tcl
@@ -60,6 +60,7 @@ $(FLOW_KEYS)/floorplan.key: KEY_UNTIL = Placement
 $(FLOW_KEYS)/global.key:    KEY_UNTIL = Clock tree
 $(FLOW_KEYS)/place.key:     KEY_UNTIL = Clock tree
 $(FLOW_KEYS)/cts.key:       KEY_UNTIL = Routing
+$(FLOW_KEYS)/shift.key:     KEY_UNTIL = Routing
 $(FLOW_KEYS)/grt.key:       KEY_UNTIL = Finishing
 $(FLOW_KEYS)/route.key:     KEY_UNTIL = Finishing
 
@@ -67,7 +68,8 @@ $(FLOW_KEYS)/floorplan.key: $(FLOW_KEYS)/synth.key
 $(FLOW_KEYS)/global.key:    $(FLOW_KEYS)/floorplan.key
 $(FLOW_KEYS)/place.key:     $(FLOW_KEYS)/global.key
 $(FLOW_KEYS)/cts.key:       $(FLOW_KEYS)/place.key
-$(FLOW_KEYS)/grt.key:       $(FLOW_KEYS)/cts.key
+$(FLOW_KEYS)/shift.key:     $(FLOW_KEYS)/cts.key
+$(FLOW_KEYS)/grt.key:       $(FLOW_KEYS)/shift.key
 $(FLOW_KEYS)/route.key:     $(FLOW_KEYS)/grt.key
 $(FLOW_KEYS)/final.key:     $(FLOW_KEYS)/route.key
 
@@ -106,11 +108,14 @@ $(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_KEYS)/global.key $(FLOW_RESULTS)/2_floo
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_KEYS)/place.key $(FLOW_RESULTS)/3_3_place_gp.odb
 	$(call timed,place,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 
-# The functional SDC holds scan_en low, so the shift paths get their hold
-# repair in a step of their own, which writes 4_cts.odb
-$(FLOW_RESULTS)/4_cts.odb: $(FLOW_KEYS)/cts.key $(FLOW_RESULTS)/3_place.odb
+$(FLOW_RESULTS)/4_1_cts.odb: $(FLOW_KEYS)/cts.key $(FLOW_RESULTS)/3_place.odb
 	$(call timed,cts,do-4_1_cts)
-	$(call timed,shift_hold,run RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold SHIFT_SDC=$(CURDIR)/constraints/shift.sdc)
+
+# The functional SDC holds scan_en low, so the scan enable's buffer tree
+# and the shift paths' hold repair come in a step of their own, which
+# writes 4_cts.odb
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_KEYS)/shift.key $(FLOW_RESULTS)/4_1_cts.odb
+	$(call timed,shift,run RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold SHIFT_SDC=$(CURDIR)/constraints/shift.sdc)
 
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_KEYS)/grt.key $(FLOW_RESULTS)/4_cts.odb
 	$(call timed,global_route,do-5_1_grt)

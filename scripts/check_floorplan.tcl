@@ -184,7 +184,9 @@ foreach {pattern orientation side column row} $fifo_slices {
   if {[pin_side $inst] ne $side} {
     fail "$pattern has its pins on the [pin_side $inst] side, not $side"
   }
-  if {[$box yMin] != [$core yMin] + $row * [[$inst getMaster] getHeight]} {
+  set pitch [[[ord::get_db_tech] findLayer M4] getPitch]
+  set step [expr {int(ceil([[$inst getMaster] getHeight] / double($pitch))) * $pitch}]
+  if {[$box yMin] != [$core yMin] + $row * $step} {
     fail "$pattern is not in row $row of its column from the south edge"
   }
   dict lappend column_x $column [$box xMin]
