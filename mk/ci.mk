@@ -16,14 +16,16 @@ ci: model-test ci-signoff ci-place early check-floorplan
 # Sign-off
 # ----------------------------------------------------------------------
 
-# The block is built to GDS first. Each own check then runs, and a
-# failure is listed without stopping the others or the sign-off run.
+# The block is built to GDS first. The sign-off run and the own checks
+# then run side by side, and a failure of one is listed without stopping
+# the others.
 OWN_CHECKS    := check-floorplan scan-sim xcheck clock-report check-cells
 SIGNOFF_FLAGS ?=
 
 signoff: final
 	@mkdir -p $(SIGNOFF_OUT)/own
-	@failed=""; \
+	@signoff run $(SIGNOFF_CFG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full > $(SIGNOFF_OUT)/own/signoff.log 2>&1 & \
+	signoff_pid=$$!; failed=""; \
 	for check in $(OWN_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$check > $(SIGNOFF_OUT)/own/$$check.log 2>&1; then \
 	    echo "own check $$check passed"; \
@@ -31,5 +33,6 @@ signoff: final
 	    echo "own check $$check FAILED, see $(SIGNOFF_OUT)/own/$$check.log"; failed="$$failed $$check"; \
 	  fi; \
 	done; \
-	signoff run $(SIGNOFF_CFG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full || failed="$$failed signoff"; \
+	wait $$signoff_pid || failed="$$failed signoff"; \
+	tail -n 40 $(SIGNOFF_OUT)/own/signoff.log; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi

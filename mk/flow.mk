@@ -27,7 +27,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 
-.PHONY: clock-report clock-report-fault clock-measure
+.PHONY: clock-report clock-report-fault clock-measure layout-picture
 .PHONY: synth floorplan place cts grt route final ci-place early check-floorplan check-floorplan-fault flow-clean flow-keys
 
 synth:     $(FLOW_RESULTS)/1_synth.odb
@@ -175,17 +175,20 @@ clock-report: $(FLOW_RESULTS)/6_final.gds
 	  cat $(CLOCK_WORK)/clock_report_$$corner.txt; \
 	done; exit $$failed
 
-# The report must fail on a plan that is 20 ps off at every corner
+# The report must fail a group on a plan that is 20 ps off at every
+# corner, where the group passes on the real plan
 CLOCK_FAULT := $(CLOCK_WORK)/fault
 
-clock-report-fault: $(FLOW_RESULTS)/6_final.gds
+clock-report-fault: clock-report
 	@mkdir -p $(CLOCK_FAULT)
+	@grep 'outbound_loop .* pass' $(CLOCK_WORK)/clock_report_SS.txt || \
+	  { echo "clock-report-fault: outbound_loop does not pass on its plan"; exit 1; }
 	@if $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_fault \
 	  CLOCK_CORNER=SS CLOCK_DB=$(FLOW_RESULTS)/6_final.odb CLOCK_SPEF=$(FLOW_RESULTS)/6_final.spef \
 	  CLOCK_MEASURE=0 CLOCK_PLAN=$(CURDIR)/tests/faults/clock_plan_shift.tcl CLOCK_REPORT=$(CLOCK_FAULT)/clock_report_SS.txt \
 	  > $(CLOCK_FAULT)/clock_report.log 2>&1; then \
 	  echo "clock-report-fault: a plan 20 ps off passed"; exit 1; fi
-	@grep 'outbound_macros .* FAIL' $(CLOCK_FAULT)/clock_report_SS.txt
+	@grep 'outbound_loop .* FAIL' $(CLOCK_FAULT)/clock_report_SS.txt
 
 # The tree stage's offsets, from which the plan in scripts/clock_offsets.tcl
 # is taken. A corner that fails on insertion or skew is still measured.
@@ -199,3 +202,11 @@ clock-measure: $(FLOW_RESULTS)/4_cts.odb
 	  test -s $(CLOCK_WORK)/clock_measure_$$corner.txt || { echo "clock-measure: no report at $$corner"; exit 1; }; \
 	  cat $(CLOCK_WORK)/clock_measure_$$corner.txt; \
 	done
+
+# ----------------------------------------------------------------------
+# Layout picture
+# ----------------------------------------------------------------------
+
+# Signal metals of the final GDS, for the run records
+layout-picture: $(FLOW_RESULTS)/6_final.gds
+	$(PYTHON_EXE) scripts/layout_picture.py $< $(FLOW_WORK)/layout.png

@@ -9,9 +9,12 @@ Navelwort-TRC runs
 Every run of the physical flow that decided something is listed below,
 newest last. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, the
 10% macro derate and the specification's uncertainty, from placement
-parasitics and ideal clocks until a clock tree exists. Hold, overflow and DRC
-need a clock tree and routing, which no run has reached yet. Areas are
-standard cells without taps, fill or macros.
+parasitics and ideal clocks in runs 1 and 2. Runs 3 and 4 give the figures
+of the flow's own repair after global routing, with global-route
+parasitics and propagated clocks, setup at SS and hold (in ps) at both
+corners. No run has reached a routed database, so no DRC count exists yet.
+Areas are standard cells without taps, fill or macros, after placement in
+runs 1 and 2 and after the tree stage in runs 3 and 4.
 
 .. table:: Runs of the flow
 
@@ -20,4 +23,6 @@ standard cells without taps, fill or macros.
    ====  ==========  ==================  ========  ========  ====  ========  ===  =========  ==============================
    1     see record  detailed placement  -68       -18.4     --    --        --   19,893     run01_trial_placement.rst
    2     2ed579e     detailed placement  -21.8     -0.13     --    --        --   17,404     run02_depth8_placement.rst
+   3     e43eec8     global route        +2.0      0         +9.2  0         --   18,927     run03_first_route.rst
+   4     2598ecb     global route        +1.2      0         +15   0         --   19,079     run04_route_memory.rst
    ====  ==========  ==================  ========  ========  ====  ========  ===  =========  ==============================

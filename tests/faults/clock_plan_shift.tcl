@@ -4,10 +4,13 @@
 
 source [file join [file dirname [info script]] .. .. scripts clock_offsets.tcl]
 
-set shifted {}
-dict for {group plan} $::clock_group_plan {
-  dict for {corner offset} $plan {
-    dict set shifted $group $corner [expr {$offset + 20.0}]
+# Inside a lambda, so that no name of the report's own is overwritten
+set ::clock_group_plan [apply {{plan} {
+  set shifted {}
+  dict for {group offsets} $plan {
+    dict for {corner offset} $offsets {
+      dict set shifted $group $corner [expr {$offset + 20.0}]
+    }
   }
-}
-set ::clock_group_plan $shifted
+  return $shifted
+}} $::clock_group_plan]
