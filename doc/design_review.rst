@@ -157,7 +157,11 @@ synchronizer in the func mode.
 3 Open rows
 ===========
 
-R5 and R10 stay open until the first clock-tree run gives its clock report
-with each group's planned and achieved offset per corner. R11 stays open
-until the first synthesis and the first placement with scan give their cell
-counts in the run table. S5 stays open as a known weakness of the design.
+The tree stage of run 4 gave the first clock report. For R5, the early
+groups were built by moving their sinks upstream, and the insertion delay
+outside the groups was 325.2 ps at SS, within 350 ps. R10 stays open,
+because the outbound macros came out 26 ps from their plan at SS and the
+inbound read registers 16 ps, and the report on a routed block has not run
+yet. R11 is answered by the cell counts of runs 1 to 4 in the run table,
+which show the block at 2.8 times its planned size, an open item of its
+own. S5 stays open as a known weakness of the design.
