@@ -98,8 +98,9 @@ The project needs the installed `signoff` command (the sign-off), Yosys with
 `$FLOW_HOME`, Verilator, Icarus Verilog, Python 3, and Debian's `rumur` for
 the Murphi models, and KLayout's Python module (`$PYTHON_EXE`) for the
 layout picture. `build/` should be a link to a scratch folder; nothing
-there is committed. Detailed routing of the block takes about 46 GB of
-memory with 8 threads (run 4), so it must run alone on a 48 GB machine.
+there is committed. Detailed routing of the block reached 45.5 GB of
+memory with 8 threads in its second iteration before it was killed (run 4),
+so it must run alone on a 48 GB machine, if it fits there at all.
 
 ## Use
 
