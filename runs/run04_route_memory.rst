@@ -100,6 +100,15 @@ smaller design are the safer course.
 
 The same database is being routed again with nothing beside it. After
 that come the finishing stage, the clock report on the routed block and
-the whole sign-off run. The tree's skew and the two groups' misses call for
-the roots to be placed near their source nets and for a trunk of the
-groups' own, which is a change to the tree stage.
+the whole sign-off run.
+
+The tree's latencies at SS show where the skew comes from. On core_clk the
+bulk of the registers lies between 280 and 360 ps, and 1,878 registers of
+the inbound banks' entries lie between 360 and 370 ps, under the upper nets
+that the group roots load with their long input wires. On trace_clk the
+registers lie between 160 and 190 ps, one prefetch register hangs on an
+upper net at 138 ps, and the four FIFO read clocks arrive at 214 to 235 ps
+even on leaves of their own, because a macro clock pin at the end of a
+leaf's wire is slow. The tree stage should therefore give each group root
+a driver at its source net, so that the long wire no longer loads the upper
+net, and build the FIFO clock pins like a group with an offset of zero.
