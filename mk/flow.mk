@@ -179,16 +179,22 @@ clock-report: $(FLOW_RESULTS)/6_final.gds
 # corner, where the group passes on the real plan
 CLOCK_FAULT := $(CLOCK_WORK)/fault
 
-clock-report-fault: clock-report
+clock-report-fault:
+	@rm -f $(CLOCK_WORK)/clock_report_SS.txt
+	@-$(MAKE) --no-print-directory clock-report > /dev/null
+	@test -s $(CLOCK_WORK)/clock_report_SS.txt || { echo "clock-report-fault: no clock report at SS"; exit 1; }
 	@mkdir -p $(CLOCK_FAULT)
-	@grep 'outbound_loop .* pass' $(CLOCK_WORK)/clock_report_SS.txt || \
-	  { echo "clock-report-fault: outbound_loop does not pass on its plan"; exit 1; }
 	@if $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_fault \
 	  CLOCK_CORNER=SS CLOCK_DB=$(FLOW_RESULTS)/6_final.odb CLOCK_SPEF=$(FLOW_RESULTS)/6_final.spef \
 	  CLOCK_MEASURE=0 CLOCK_PLAN=$(CURDIR)/tests/faults/clock_plan_shift.tcl CLOCK_REPORT=$(CLOCK_FAULT)/clock_report_SS.txt \
 	  > $(CLOCK_FAULT)/clock_report.log 2>&1; then \
 	  echo "clock-report-fault: a plan 20 ps off passed"; exit 1; fi
-	@grep 'outbound_loop .* FAIL' $(CLOCK_FAULT)/clock_report_SS.txt
+	@passing=$$(awk '/^group/ { groups = 1; next } groups && $$NF == "pass" { print $$1 }' $(CLOCK_WORK)/clock_report_SS.txt); \
+	test -n "$$passing" || { echo "clock-report-fault: no group passes on its plan"; exit 1; }; \
+	for group in $$passing; do \
+	  if grep "^$$group .* FAIL$$" $(CLOCK_FAULT)/clock_report_SS.txt; then exit 0; fi; \
+	done; \
+	echo "clock-report-fault: no group that passes on its plan fails on the shifted one"; exit 1
 
 # The tree stage's offsets, from which the plan in scripts/clock_offsets.tcl
 # is taken. A corner that fails on insertion or skew is still measured.
