@@ -13,8 +13,9 @@ Run 4 took the RTL of commit 0c219ba through the flow of commit 2598ecb:
 the upper FIFO macros 32 nm higher on the M4 tracks, one tree leaf for each
 FIFO clock pin, and the scan enable's buffer tree in the shift step. It ran
 with 8 threads through global routing, and detailed routing was killed in
-its second iteration. A new detailed route of the same database was
-started after it, and its result is not in this record.
+its second iteration. A second detailed route of the same database, with
+nothing beside it, had not finished its first iteration when this record
+was written, and it gave no result.
 
 2 Clock tree
 ============
@@ -98,9 +99,8 @@ smaller design are the safer course.
 6 Next run
 ==========
 
-The same database is being routed again with nothing beside it. After
-that come the finishing stage, the clock report on the routed block and
-the whole sign-off run.
+The next run routes with nothing beside it, then runs the finishing stage,
+the clock report on the routed block and the whole sign-off run.
 
 The tree's latencies at SS show where the skew comes from. On core_clk the
 bulk of the registers lies between 280 and 360 ps, and 1,878 registers of
