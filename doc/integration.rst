@@ -178,8 +178,20 @@ reported.
 ===================
 
 The supply pins are the M8 and M9 straps over the block. Inside the block the
-static IR drop is at most 2% of the supply on each rail, measured from those
-pins. At chip level the drop in the chip's grid adds to the block's own, so
+static IR drop is at most 2% of the supply on each rail. It is measured from
+the chip's bumps, which are taken to land on every second M9 strap of each
+rail, 43.2 um apart across the straps and 46.4 um along them, at y = 25.4,
+71.8 and 118.2 um. The table gives the straps that carry feed points.
+
+=====  ===================================================================
+rail   M9 strap centres with feed points (x, um)
+=====  ===================================================================
+VDD    12.92, 56.12, 99.32, 142.52, 185.72, 228.92, 272.12
+VSS    31.32, 74.52, 117.72, 160.92, 204.12, 247.32
+=====  ===================================================================
+
+A chip whose bumps are further apart, or which feeds the straps from their
+ends only, sees more drop than the block's report gives. At chip level the drop in the chip's grid adds to the block's own, so
 the integrator divides the chip's IR budget between the chip grid and the
 block, and the block's measured drop is given in its sign-off report.
 
@@ -188,8 +200,8 @@ block, and the block's measured drop is given in its sign-off report.
 
 The chip must provide the following:
 
-- power bumps or chip straps that connect to the block's M8 and M9 supply
-  straps, sized for the chip grid's share of the IR budget
+- power bumps on the block's M9 supply straps at the feed points of
+  section 9 or closer, sized for the chip grid's share of the IR budget
 - core_clk and the two taps from the controller, with the controller's pin
   order unchanged and the tap delays of section 5
 - core_rst_n from a core_clk register, released 30 to 400 ps after the edge

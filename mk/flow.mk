@@ -55,6 +55,12 @@ $(FLOW_KEYS)/grt.key:       KEY_FILES =
 $(FLOW_KEYS)/route.key:     KEY_FILES =
 $(FLOW_KEYS)/final.key:     KEY_FILES = flow/final_prepare.tcl
 
+# Detailed routing runs with fewer threads than the other stages: at 8 it
+# reached 45.5 GB on a 47 GB machine (run 4). The count is part of the
+# route key, so a change of it routes again.
+ROUTE_THREADS := 6
+$(FLOW_KEYS)/route.key:     private KEY_EXTRA = ROUTE_THREADS=$(ROUTE_THREADS)
+
 $(FLOW_KEYS)/synth.key:     KEY_UNTIL = Floorplan
 $(FLOW_KEYS)/floorplan.key: KEY_UNTIL = Placement
 $(FLOW_KEYS)/global.key:    KEY_UNTIL = Clock tree
@@ -75,7 +81,7 @@ $(FLOW_KEYS)/final.key:     $(FLOW_KEYS)/route.key
 
 $(FLOW_KEYS)/%.key: FORCE
 	@mkdir -p $(@D)
-	@{ echo '$(ORFS)'; cat $(filter %.key,$^) /dev/null; sha256sum $(KEY_FILES) $(FLOW_SDC); \
+	@{ echo '$(ORFS)'; $(if $(KEY_EXTRA),echo '$(KEY_EXTRA)';) cat $(filter %.key,$^) /dev/null; sha256sum $(KEY_FILES) $(FLOW_SDC); \
 	  awk '$$0 == "# $(KEY_UNTIL)" { exit } { print }' $(FLOW_CONFIG); } > $@.text
 	@sha256sum < $@.text > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: $* inputs changed"; fi
@@ -121,7 +127,7 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_KEYS)/grt.key $(FLOW_RESULTS)/4_cts.odb
 	$(call timed,global_route,do-5_1_grt)
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_KEYS)/route.key $(FLOW_RESULTS)/5_1_grt.odb
-	$(call timed,detailed_route,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call timed,detailed_route,NUM_CORES=$(ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_KEYS)/final.key $(FLOW_RESULTS)/5_route.odb
 	$(call timed,final,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)

@@ -44,3 +44,26 @@ hold           = { scan_en = 0, test_mode = 0 }
 ports          = ["scan_in", "scan_out"]
 stage          = "layout"
 reason         = "scan flops, chains and lockup latches are inserted after synthesis"
+
+# ------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------
+
+# The chip's bumps land on every second M9 strap of each rail, about
+# 43 um apart across and 46 um along the straps (integration notes,
+# section 9). Fed along the whole of each strap, the drop would read low.
+[power]
+mode           = "func"
+sources.VDD    = [["M9",  12.92, 25.4], ["M9",  12.92, 71.8], ["M9",  12.92, 118.2],
+                  ["M9",  56.12, 25.4], ["M9",  56.12, 71.8], ["M9",  56.12, 118.2],
+                  ["M9",  99.32, 25.4], ["M9",  99.32, 71.8], ["M9",  99.32, 118.2],
+                  ["M9", 142.52, 25.4], ["M9", 142.52, 71.8], ["M9", 142.52, 118.2],
+                  ["M9", 185.72, 25.4], ["M9", 185.72, 71.8], ["M9", 185.72, 118.2],
+                  ["M9", 228.92, 25.4], ["M9", 228.92, 71.8], ["M9", 228.92, 118.2],
+                  ["M9", 272.12, 25.4], ["M9", 272.12, 71.8], ["M9", 272.12, 118.2]]
+sources.VSS    = [["M9",  31.32, 25.4], ["M9",  31.32, 71.8], ["M9",  31.32, 118.2],
+                  ["M9",  74.52, 25.4], ["M9",  74.52, 71.8], ["M9",  74.52, 118.2],
+                  ["M9", 117.72, 25.4], ["M9", 117.72, 71.8], ["M9", 117.72, 118.2],
+                  ["M9", 160.92, 25.4], ["M9", 160.92, 71.8], ["M9", 160.92, 118.2],
+                  ["M9", 204.12, 25.4], ["M9", 204.12, 71.8], ["M9", 204.12, 118.2],
+                  ["M9", 247.32, 25.4], ["M9", 247.32, 71.8], ["M9", 247.32, 118.2]]
