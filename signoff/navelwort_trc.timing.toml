@@ -72,9 +72,9 @@ output_ns      = [0.0, 4.0]
 
 [[crossing]]
 scheme         = "synchroniser"
-from           = ["u_trace_fifo.write_gray*", "u_trace_fifo.read_gray*",
-                  "u_trace_fifo.write_*[6]*", "u_trace_fifo.read_*[6]*"]
-reason         = "trace FIFO pointers in Gray code, one bit changing per step. Bit 6 of a Gray count equals bit 6 of its binary count, so synthesis may keep either register"
+from           = ["u_trace_fifo.g_read_sync[*].u_sync.data_in_reg",
+                  "u_trace_fifo.g_write_sync[*].u_sync.data_in_reg"]
+reason         = "trace FIFO pointers in Gray code, one bit changing per step. The final netlist names each pointer register after the synchroniser input that it drives"
 
 [[crossing]]
 scheme         = "synchroniser"

@@ -45,6 +45,25 @@ ports          = ["scan_in", "scan_out"]
 stage          = "layout"
 reason         = "scan flops, chains and lockup latches are inserted after synthesis"
 
+# A chain that runs from one clock's flops into another's goes through
+# a lockup latch, so shift holds on a skewed clock
+[[allow]]
+what           = "latch"
+names          = ["scan_lockup_*"]
+reason         = "lockup latches where a scan chain changes clock"
+
+# Interface specification, section 1.1: DW0 bit 17 is not a field the block
+# uses, and a 4 DW address takes DW3[31:2] only. The APB address is a word
+# address (section 1.3).
+[[allow]]
+what           = "unread_input"
+names          = ["rx_tap_hdr[17]", "rx_tap_hdr[96]", "rx_tap_hdr[97]",
+                  "rx_tap_hdr[145]", "rx_tap_hdr[224]", "rx_tap_hdr[225]",
+                  "tx_tap_hdr[17]", "tx_tap_hdr[96]", "tx_tap_hdr[97]",
+                  "tx_tap_hdr[145]", "tx_tap_hdr[224]", "tx_tap_hdr[225]",
+                  "apb_paddr[0]", "apb_paddr[1]"]
+reason         = "header bits outside every field the block decodes, and the byte offset of a word address"
+
 # ------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------
