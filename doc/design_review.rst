@@ -159,9 +159,10 @@ synchronizer in the func mode.
 
 The tree stage of run 4 gave the first clock report. For R5, the early
 groups were built by moving their sinks upstream, and the insertion delay
-outside the groups was 325.2 ps at SS, within 350 ps. R10 stays open,
-because the outbound macros came out 26 ps from their plan at SS and the
-inbound read registers 16 ps, and the report on a routed block has not run
-yet. R11 is answered by the cell counts of runs 1 to 4 in the run table,
+outside the groups was 325.2 ps at SS, within 350 ps. On the routed block
+of run 5 it was 297.1 ps. R10 stays open. On that block the inbound macros
+and both loop groups lie within 15 ps of their plan at SS, TT and FF, which
+shows that one plan per corner can be met, but the outbound macros came out
+22 ps earlier than planned at SS and 20 ps at FF. R11 is answered by the cell counts of runs 1 to 4 in the run table,
 which show the block at 2.8 times its planned size, an open item of its
 own. S5 stays open as a known weakness of the design.

@@ -12,9 +12,11 @@ newest last. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, the
 parasitics and ideal clocks in runs 1 and 2. Runs 3 and 4 give the figures
 of the flow's own repair after global routing, with global-route
 parasitics and propagated clocks, setup at SS and hold (in ps) at both
-corners. No run has reached a routed database, so no DRC count exists yet.
-Areas are standard cells without taps, fill or macros, after placement in
-runs 1 and 2 and after the tree stage in runs 3 and 4.
+corners. Run 5 gives the sign-off run's figures on the routed block, with
+extracted parasitics, over both modes and three corners; its DRC count
+covers the 87 of 435 windows that the deck ran on. Areas are standard cells
+without taps, fill or macros, after placement in runs 1 and 2, after the
+tree stage in runs 3 and 4, and on the final database in run 5.
 
 .. table:: Runs of the flow
 
@@ -25,4 +27,5 @@ runs 1 and 2 and after the tree stage in runs 3 and 4.
    2     2ed579e     detailed placement  -21.8     -0.13     --    --        --   17,404     run02_depth8_placement.rst
    3     e43eec8     global route        +2.0      0         +9.2  0         --   18,927     run03_first_route.rst
    4     2598ecb     global route        +1.2      0         +15   0         --   19,079     run04_route_memory.rst
+   5     201518b     GDS, sign-off run   -50.0     -0.12     -2.9  0         0    19,137     run05_routed.rst
    ====  ==========  ==================  ========  ========  ====  ========  ===  =========  ==============================

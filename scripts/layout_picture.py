@@ -14,7 +14,7 @@ gds, png = sys.argv[1:]
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "KLayout")
 
 view = lay.LayoutView()
-view.set_config("background-color", "#ffffff")
+view.set_config("background-color", "#000000")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.load_layout(gds, os.path.join(platform, "asap7.lyt"), True)
@@ -22,14 +22,22 @@ view.load_layer_props(os.path.join(platform, "asap7.lyp"))
 view.max_hier()
 
 # Cell layers and the M8 and M9 straps hide the routing at this scale, so
-# only the signal metals are shown
-signal_metals = {"M2", "M3", "M4", "M5", "M6", "M7"}
+# only the signal metals are shown, solid in place of the platform's pale
+# stipples
+colors = {"M2": 0x3060ff, "M3": 0xe03030, "M4": 0x30c030,
+          "M5": 0xe0c020, "M6": 0xc040c0, "M7": 0x20d0d0}
 for layer in view.each_layer():
     words = (layer.name or "").split()
-    layer.visible = "drawing" in words and bool(signal_metals & set(words))
+    metals = set(colors) & set(words)
+    layer.visible = "drawing" in words and bool(metals)
+    if layer.visible:
+        color = colors[metals.pop()]
+        layer.fill_color = color
+        layer.frame_color = color
+        layer.dither_pattern = 0
 
 view.zoom_fit()
-view.save_image(png, 1600, 800)
+view.save_image(png, 1200, 600)
 if not os.path.isfile(png) or os.path.getsize(png) == 0:
     sys.exit(f"layout_picture.py: no picture written to {png}")
 print(f"layout_picture.py: {png}")

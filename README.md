@@ -10,11 +10,12 @@ records into 256-bit words. The words cross to the 800 MHz trace clock in a
 four-macro FIFO and leave by valid/ready. Rules and counters sit behind a
 32-bit APB. The block is implemented flat in ASAP7 (`navelwort_trc`).
 
-![Detailed placement of run 2](runs/run02_placement.png)
+![Signal metals of the routed block, run 5](runs/run05_layout.png)
 
-The block is not signed off. The figures below come from the runs named in
-the last column; the run records are in `runs/`. The picture is of run 2,
-since no later run has a layout to draw yet.
+The block is routed to GDS and not signed off. The figures below come from
+the runs named in the last column; the run records are in `runs/`, and the
+sign-off run's figures in `runs/signoff.csv`. The picture shows M2 to M7 of
+run 5's GDS.
 
 ## RTL freeze
 
@@ -35,26 +36,31 @@ failing test. The outline is frozen with it, at a 52% starting utilization
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | met with extracted parasitics | +1.2 ps after global route, flow's estimate; not yet extracted | run 4 |
-| trace and APB clocks, setup at SS | met | met after global route, flow's estimate | run 4 |
-| hold, both corners | met | +15.0 ps after global route, flow's estimate | run 4 |
+| core clock, setup at SS | met with extracted parasitics | -50.0 ps, 9 endpoints of the APB register read | run 5 |
+| trace and APB clocks, setup at SS | met | met | run 5 |
+| hold, func and shift, SS to FF | met | func +3.4 ps at FF; shift -2.9 ps at FF, one endpoint at scan_in[5] | run 5 |
+| slew, capacitance, fanout | 0.25 ns slew | 3,833 pins over at SS, worst 2.45 ns on test_mode | run 5 |
+| clock slew | 60 ps | 64.6 ps at TT on 7 pins | run 5 |
 | trace drain under sustained load | 100% | 100.0% | `+test=workload` |
-| placed standard cells | about 48,000 | 135,718 after the tree stage | run 4 |
+| placed standard cells | about 48,000 | 136,508 on the final database | run 5 |
 | synthesized cells (R11) | 45,000 planned | 121,849 (141,243 at DICT_DEPTH 16) | run 2 (run 1) |
 | DICT_DEPTH | 8 to 32, nearest 48,000 cells | 8 | set after run 1 |
 | starting utilization | 52% | 52.1% | run 4, `make check-floorplan` |
-| utilization after the tree stage | | 56.25% | run 4 |
+| final utilization | | 56.40% | run 5 |
 | outline | 2:1, long side north | 287.28 x 143.64 um | frozen |
-| SLVT share | at most 28% of cells | 7.89% after the tree stage | run 4 |
-| hold buffers | under 8% of cell area | 4.85% after the tree stage (12,692 buffers) | run 4 |
-| scan chains | 16, balanced within 10% | 16 of 1,210 to 1,211 flops, shift simulation passes on the tree stage's netlist | run 4 |
-| core_clk insertion delay at SS | at most 350 ps | 325.2 ps on the tree stage | run 4 |
-| skew outside the groups at SS | at most 80 ps | 91.4 ps core_clk, 96.8 ps trace_clk | run 4 |
-| group offsets | within 120 ps, and 15 ps of plan | outbound macros 26 ps early, inbound loop 16 ps late at SS; the other two within plan | run 4 |
+| SLVT share | at most 28% of cells | 7.87% | run 5 |
+| hold buffers | under 8% of cell area | 5.13% (13,468 buffers) | run 5 |
+| scan chains | 16, balanced within 10% | 16 of 1,210 to 1,211 flops, shift simulation passes on the final netlist | run 5 |
+| core_clk insertion delay at SS | at most 350 ps | 297.1 ps | run 5 |
+| skew outside the groups at SS | at most 80 ps | 82.6 ps core_clk, 84.8 ps trace_clk (TT and FF within) | run 5 |
+| group offsets | within 120 ps, and 15 ps of plan | outbound macros 20 to 22 ps early at every corner; the other three within plan | run 5 |
 | global route overflow | none | none | run 4 |
+| detailed route | no violation | 0 violations, 0 antenna violations | run 5 |
+| DRC, LVS | no class of error beyond a stock block's | pass (DRC on 87 of 435 windows; LVS with the macros as black boxes) | run 5 |
+| power at TT, workload | | 119.1 mW, 66.1 mW of it in the macros | run 5 |
+| static IR drop | at most 2% per rail | 10.05% VDD, 9.72% VSS, from bump points on the M9 straps | run 5 |
 | line and branch coverage | 90% | passed | `signoff --only coverage` |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, control passed | `signoff --only mutants` |
-| routing, DRC, LVS, IR drop, power | as the specification | not measured, no routed database | |
 
 ## Status
 
@@ -62,29 +68,33 @@ Done: the interface specification and the block specification, the review
 table, the reference model and trace decoder, the two Murphi models of the
 tag tracker, the full RTL (frozen), the self-checking testbench with its
 twelve runs (all pass, with coverage and mutants in CI), the constraints of
-both modes, and the flow through global routing: scan stitching, the clock
-trees with the macro clock pins on the register trees, the four scheduled
-groups, hold repair in both modes, the scan enable's buffer tree, and a
-global route with no overflow. Each own check has been seen to fail on a
-broken input: the four-state check on RTL without a reset of trace_valid,
-the scan shift simulation on a chain that skips a flop (run 4's tree
-stage), the floorplan check on a mirrored macro (run 2), the cell check on
-too many SLVT cells and on too much hold-buffer area (run 3's tree stage),
-and the clock report on a plan moved 20 ps late, where the outbound loop
-group fails and passes on its real plan (run 4's tree stage, by the
-commands of `make clock-report-fault` with the tree stage's database in
-place of the final one).
+both modes, and the flow to GDS: scan stitching, the clock trees with the
+macro clock pins on the register trees, the four scheduled groups, hold
+repair in both modes, the scan enable's buffer tree, a global route with no
+overflow, a detailed route with no violation, fill and the GDS. One whole
+`make signoff` has run on the routed block (run 5, recorded in
+`runs/signoff.csv`). Each own check has been seen to fail on a broken
+input: the four-state check on RTL without a reset of trace_valid, the scan
+shift simulation on a chain that skips a flop (run 4's tree stage), the
+floorplan check on a mirrored macro (run 2), the cell check on too many
+SLVT cells and on too much hold-buffer area (run 3's tree stage), and the
+clock report on a plan moved 20 ps late, where the outbound loop group
+fails and passes on its real plan (`make clock-report-fault`, run 5).
 
 Open, each listed in `signoff/pending`:
 
 - Size. The block is 2.8 times the planned 48,000 cells at the smallest
   dictionary depth, above the specification's ceiling of 96,000.
-- No routed database yet. Run 3 stopped in detailed routing on FIFO macro
-  pins off the M4 tracks (fixed), and run 4's detailed route was killed at
-  45.5 GB of memory. The finishing stage, GDS, the clock report on the
-  routed block and the whole `make signoff` have therefore not run.
-- Clock skew at SS is 91 ps on core_clk and 97 ps on trace_clk against 80,
-  and two of the four scheduled groups miss their plan by 16 and 26 ps.
+- Setup at SS misses by 50 ps on nine APB register read endpoints, and
+  shift hold at FF by 2.9 ps at one scan input. The planned fix is an ECO
+  stage on the routed database.
+- Slew over 0.25 ns on 3,833 pins at SS, the worst on the test_mode net,
+  which the flow's repair leaves alone under case analysis; clock slew of
+  64.6 ps at TT on one leaf.
+- Static IR drop of 10% against 2%, measured from bump points on the M9
+  straps.
+- Clock skew at SS is 82.6 ps on core_clk and 84.8 ps on trace_clk against
+  80, and the outbound macros group is 20 to 22 ps earlier than its plan.
 - The tag-table bank queues drop lookups at a sustained two completions per
   cycle to one bank (design review S5); drops are counted and recovered.
 - Surviving mutants: three of the 30 over all modules and four in control
@@ -98,9 +108,11 @@ The project needs the installed `signoff` command (the sign-off), Yosys with
 `$FLOW_HOME`, Verilator, Icarus Verilog, Python 3, and Debian's `rumur` for
 the Murphi models, and KLayout's Python module (`$PYTHON_EXE`) for the
 layout picture. `build/` should be a link to a scratch folder; nothing
-there is committed. Detailed routing of the block reached 45.5 GB of
-memory with 8 threads in its second iteration before it was killed (run 4),
-so it must run alone on a 48 GB machine, if it fits there at all.
+there is committed. Detailed routing of the block peaked at 45.7 GB of
+memory with 6 threads and took 2 h 57 min (run 5), so on a 48 GB machine it
+must run alone, with swap space as a guard. A whole `make signoff` from an
+empty `build/` takes about four and a half hours, by the stage times of
+runs 4 and 5.
 
 ## Use
 
