@@ -184,8 +184,28 @@ worst drop                         10.05%       9.72%
 On VDD the worst standard cell drops 7.9% and the median pin 1.8%. The
 block draws 2.9 W/mm2. Both rails are worst at (278.78, 16.08) on the FIFO
 slice 2 macro. The worst places lie in the bottom rows and on the
-macros, 10 to 20 um below the lowest row of bumps at y = 25.4 um. The drop
-was not split by layer in this run.
+macros, 10 to 20 um below the lowest row of bumps at y = 25.4 um. The
+solver's currents put up to 16.9 mA into one M9 strap segment beside a bump
+and up to 11.6 mA into an M8 strap. With the kit's 0.401 ohm a square, a
+1.6 um strap has 0.25 ohm per um, so it drops about 4 mV per um at that
+current, and the M8 and M9 straps take a large share of the drop. They carry
+no signals, since routing stops at M7.
+
+A trial on a copy of run 5's final database widened every M8 and M9 strap
+from 1.6 to 8.0 um, away from its partner strap, and changed nothing else.
+The sign-off run's IR check alone on that copy read the figures below.
+
+=====================  ==========  ===========
+figure                 run 5       wide trial
+=====================  ==========  ===========
+worst drop, VDD        10.05%      5.33%
+worst drop, VSS        9.72%       5.57%
+worst standard cell    7.9%        3.0%
+median pin, VDD        1.8%        0.57%
+=====================  ==========  ===========
+
+The trial still fails, and its worst places are the supply pins of the FIFO
+and tag-table macros, so the macro grid and the straps below M8 come next.
 
 7 Next run
 ==========
@@ -195,9 +215,9 @@ was not split by layer in this run.
   shift step does, repair slew to 0.25 ns at SS, repair setup on the nine
   APB read endpoints and the hold miss at scan_in[5], then route the
   touched nets incrementally.
-- The power grid: denser straps below M7 and a stronger macro grid, with
-  the drop split by layer first to find where it is lost, and judged
-  before the next detailed route.
+- The power grid: M8 and M9 straps widened to most of their 21.6 um pitch,
+  as in the trial above, and a stronger grid over the macros and below M8,
+  with the drop judged again before the next detailed route.
 - The tree: a driver for each group root at its source net, and the FIFO
   clock pins built like a group with no offset, to bring skew under 80 ps
   at SS and the outbound macros onto their plan.
