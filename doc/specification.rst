@@ -569,10 +569,11 @@ form the block's supply pins, which the chip's grid joins. Signals use M1 to
 M7. The macros get M5 straps over their M4 supply pins.
 
 Static IR drop is at most 2% of the supply on each rail, VDD and VSS
-separately, with the supply fed at the M9 pins and the activity of the
-workload run. The macros have no power model, so 1.5 mW is assumed on each
-of the six tag-table macros and 1.0 mW on each of the four FIFO macros,
-13 mW in all.
+separately, with the activity of the workload run. The supply is fed at the
+chip's bumps on the M9 pins, whose places the integration notes give
+(section 9). The register-file models carry Liberty power, and 1.5 mW is
+added on each of the six tag-table macros and 1.0 mW on each of the four
+FIFO macros, 13 mW in all.
 
 IR drop at chip level adds the drop in the chip's grid to the block's own.
 The 2% limit is the block's share when measured alone, and the chip

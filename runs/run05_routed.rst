@@ -210,10 +210,14 @@ and tag-table macros, so the macro grid and the straps below M8 come next.
 7 Next run
 ==========
 
-- An ECO stage on the routed database: buffer the test_mode net, and the
-  scan enable's 33-load fanout buffers with the case analysis lifted as the
-  shift step does, repair slew to 0.25 ns at SS, repair setup on the nine
-  APB read endpoints and the hold miss at scan_in[5], then route the
+- The shift step now lifts the case analysis of test_mode as well as of
+  scan_en before its repair_design. Tried on run 4's tree-stage database,
+  it buffered 13 nets with 1,068 buffers, against 11 nets with 1,053
+  before, and the test_mode net and its inverter's net then drive 3 and 5
+  loads. The change reruns the flow from the shift step.
+- An ECO stage on the routed database: repair slew to 0.25 ns at SS,
+  including the scan enable's 33-load fanout buffers, repair setup on the
+  nine APB read endpoints and the hold miss at scan_in[5], then route the
   touched nets incrementally.
 - The power grid: M8 and M9 straps widened to most of their 21.6 um pitch,
   as in the trial above, and a stronger grid over the macros and below M8,

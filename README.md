@@ -89,8 +89,9 @@ Open, each listed in `signoff/pending`:
   shift hold at FF by 2.9 ps at one scan input. The planned fix is an ECO
   stage on the routed database.
 - Slew over 0.25 ns on 3,833 pins at SS, the worst on the test_mode net,
-  which the flow's repair leaves alone under case analysis; clock slew of
-  64.6 ps at TT on one leaf.
+  which the flow's repair left alone under case analysis (the shift step
+  now buffers it, for the next run); clock slew of 64.6 ps at TT on one
+  leaf.
 - Static IR drop of 10% against 2%, measured from bump points on the M9
   straps.
 - Clock skew at SS is 82.6 ps on core_clk and 84.8 ps on trace_clk against
