@@ -19,7 +19,7 @@ run 5's GDS.
 
 ## RTL freeze
 
-RTL freeze is declared at commit 0c219ba, whose RTL runs 3 and 4 built.
+RTL freeze is declared at commit 0c219ba, whose RTL runs 3 to 5 built.
 From here on an RTL change needs a reason from a report, a review or a
 failing test. The outline is frozen with it, at a 52% starting utilization
 (specification, section 9.1):
