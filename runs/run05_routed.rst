@@ -224,7 +224,11 @@ and tag-table macros, so the macro grid and the straps below M8 come next.
   with the drop judged again before the next detailed route.
 - The tree: a driver for each group root at its source net, and the FIFO
   clock pins built like a group with no offset, to bring skew under 80 ps
-  at SS and the outbound macros onto their plan.
+  at SS and the outbound macros onto their plan. The builder's own final
+  offsets in run 4's tree-stage log (-65.9, -52.9, +13.6 and +36.3 ps for
+  the four groups) differ from the clock report's on that stage by 4 to 50
+  ps. The builder measures before the setup and hold repair and with both
+  corners loaded, and which of the two moves its figures was not found.
 - The scan chains ordered by clock arrival within each region, so that a
   chain step does not run from an early flop to a late one; most of the
   functional hold buffers sit on scan inputs.
