@@ -215,6 +215,15 @@ and tag-table macros, so the macro grid and the straps below M8 come next.
   it buffered 13 nets with 1,068 buffers, against 11 nets with 1,053
   before, and the test_mode net and its inverter's net then drive 3 and 5
   loads. The change reruns the flow from the shift step.
+- Repair now aims 20% under the slew limit (SLEW_MARGIN, also in the
+  shift step's repair_design) and 40 ps over the setup limit
+  (SETUP_SLACK_MARGIN). A trial build of commit 920a040 with these changes
+  in a scratch folder, from synthesis to global route, reproduced the
+  synthesized netlist exactly and ended global route with +40.0 ps of
+  estimated setup slack, hold at its 15 ps margin and no overflow (M2
+  53.73%). Placement inserted 173 buffers against 95, the tree stage 11,929
+  hold buffers against 11,609, and the shift step took 27.6 min against 2.9
+  with 2,171 buffers on 16 nets. It was not routed.
 - An ECO stage on the routed database: repair slew to 0.25 ns at SS,
   including the scan enable's 33-load fanout buffers, repair setup on the
   nine APB read endpoints and the hold miss at scan_in[5], then route the
