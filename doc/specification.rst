@@ -24,8 +24,9 @@ are reached over a 32-bit APB. The taps carry no backpressure, and whatever
 the block cannot keep is counted and marked in the trace.
 
 The block is one flat level with the top module ``navelwort_trc``,
-implemented in ASAP7 at 1.0 GHz with about 48,000 placed cells and ten
-two-port register-file macros. A flat level keeps the tracker's scheduled
+implemented in ASAP7 at 1.0 GHz with about 137,000 placed cells (the
+requirements estimate 48,000, section 8) and ten two-port register-file
+macros. A flat level keeps the tracker's scheduled
 clock groups in one tree and leaves no timing or IR budget to split between
 levels.
 
@@ -323,46 +324,63 @@ ICGx1, trc_sync, trc_reset_sync).
 8 Size plan
 ===========
 
-The plan below counts synthesized cells with scan, at DICT_DEPTH 16.
+The requirements estimate the block at about 48,000 placed cells, and the
+first plan divided about 45,000 synthesized cells among the units at
+DICT_DEPTH 16, with about 12,800 flops and a growth of about 1.2 from
+synthesis to placement. The first syntheses showed that the function as
+specified needs about 2.7 times that, and the plan below is the measured
+one. The counts are synthesized standard cells with scan flops, at
+DICT_DEPTH 8, from ``make unit-cells``, which runs the flow's synthesis with
+each unit kept whole (run 5's RTL). Nothing is optimized across a unit's
+boundary there, so the sum is about 5% above the flat synthesis.
 
-==================================  ======
-unit                                cells
-==================================  ======
-capture                             3,000
-filter                              11,000
-dictionary coder                    10,000
-tag tracker                         8,000
-packer                              8,000
-trace FIFO control and crossings    1,500
-APB registers and counters          3,500
-total                               45,000
-==================================  ======
+==================================  ========  ========  ======
+unit                                estimate  cells     flops
+==================================  ========  ========  ======
+capture                             3,000     4,030     1,433
+filter                              11,000    17,875    1,663
+dictionary coder                    10,000    17,364    2,442
+tag tracker                         8,000     60,124    8,373
+packer                              8,000     15,186    3,059
+trace FIFO control and crossings    1,500     4,213     840
+APB registers and counters          3,500     9,396     2,236
+reset synchronizers                           45        8
+total                               45,000    128,233   20,054
+==================================  ========  ========  ======
 
-About 12,800 of these cells are flops. Placement adds port buffers (about
-960), the clock tree (about 600), hold buffers in the shift mode (about one
-per four flops) and hold buffers at the macro inputs. Placed cells are
-therefore expected at about 1.2 times the synthesized count, or about
-54,000 at DICT_DEPTH 16, above the planned 48,000.
+The units exceed the estimate for these reasons.
 
-DICT_DEPTH is the sizing parameter, with 8 to 32 entries allowed. The coder
-grows roughly with the depth at about 10,000 / 16 = 625 synthesized cells per
-entry, or 750 placed. Removing the 6,000 excess placed cells takes about
-eight entries, and part of the coder does not scale with depth, which points
-to a depth of 8 to 12. The cells are counted at the first synthesis, the
-growth factor is measured at the first placement with scan, and DICT_DEPTH
-is then set to bring the placed standard cells nearest 48,000.
+- The capture stage registers four slots of header, byte count, status and
+  valid in two stages, about 1,200 flops before the decoded fields.
+- The filter compares every slot against every rule's 64-bit base and
+  limit, which is 64 magnitude compares of 64 bits, beside the requester
+  and type masks.
+- The dictionary coder serves four slots a cycle, and each slot must see the
+  inserts of the slots before it in the same cycle. About 9,000 cells are
+  this forwarding, which does not scale with the depth, and each entry costs
+  about 870 cells over the three dictionaries.
+- The tag tracker keeps valid, lost, traced and wrap-count bits for 768
+  entries in flops, with their row decode and write selection, six bank
+  queues that match arrivals against queued entries, both forward paths and
+  two record queues.
+- The packer places two variable-length records a cycle into a 256-bit
+  accumulator, which needs a shifter from every record position to every
+  double word, and it holds the header and latency record queues.
+- The trace FIFO's two-word prefetch buffer and output register hold 768
+  flops of data with their selects.
+- The eight rules take 1,432 flops of APB registers, and the counters and
+  the read select come on top.
 
-The first synthesis (run 1, DICT_DEPTH 16, bank queues of 8) gave 141,243
-cells and 19,993 flops, and its placement 137,925 standard cells, a growth of
-0.98 before any clock tree or hold buffer. The unit counts from their own
-trial synthesis show where the plan fell short: the filter about 16,000 (its
-64 address compares of 64 bits), the coder about 16,000 at depth 8 and
-23,000 at depth 16 (about 870 cells per entry over the three dictionaries,
-and about 9,000 for the four-slot forwarding), the tracker about 61,000
-(per-bank queues and per-entry flops), the packer about 16,000 after the
-admission change, and the APB registers about 9,000 (1,432 rule flops).
-DICT_DEPTH is therefore set to 8, the end of the allowed range nearest
-48,000 cells, and the size stays an open item (section 15).
+The flat synthesis of the same RTL gives 121,849 cells with 19,369 flops
+(run 2; 122,102 in run 5's sign-off), and the routed block holds 136,508
+standard cells (run 5). The growth of 1.12 from synthesis comes from port
+buffers, the clock tree, repair buffers and above all 13,468 hold buffers,
+most of them on scan inputs in the shift mode. DICT_DEPTH, the sizing
+parameter (8 to 32 allowed), is set to 8, the end of the range nearest the
+requirements' estimate. The outline, the power and the routing memory follow
+from the measured size, and the requirements' estimate of about 48,000
+placed cells is kept beside the measured count in every results table.
+Neither function is cut nor logic added to meet a size.
 
 9 Floorplan
 ===========
@@ -724,9 +742,9 @@ all tags even half of the completions are dropped once a queue has filled
 them only as 1/D. This remains open against the aim of checking every
 completion.
 
-The design is about three times its planned size of 48,000 placed cells at
-the smallest dictionary depth (section 8). Its function is as specified, and
-the size is listed as an open item.
+The block holds about 2.8 times the requirements' estimate of 48,000 placed
+cells at the smallest dictionary depth (section 8). Its function is as
+specified, and the size plan is the measured one.
 
 Under sustained load the coder skips the slots that the packer cannot take
 (section 5.3). The skipped slots are counted and announced, but their headers

@@ -46,3 +46,20 @@ check-cells-fault:
 	done
 	@grep '^slvt_share_pct .* FAIL ' $(CELLS_FAULT)/slvt_swap.log
 	@grep '^hold_buffer_area_pct .* FAIL ' $(CELLS_FAULT)/hold_area.log
+
+# ----------------------------------------------------------------------
+# Cells by unit
+# ----------------------------------------------------------------------
+
+# The flow's synthesis run again with each unit kept whole, for the
+# specification's size plan
+UNIT_WORK := $(BUILD)/checks/unit_cells
+
+.PHONY: unit-cells
+
+unit-cells:
+	@mkdir -p $(UNIT_WORK)
+	$(ORFS) WORK_HOME=$(abspath $(UNIT_WORK)) RESULTS_DIR=$(abspath $(UNIT_WORK))/results \
+	  LOG_DIR=$(abspath $(UNIT_WORK))/logs REPORTS_DIR=$(abspath $(UNIT_WORK))/reports \
+	  OBJECTS_DIR=$(abspath $(UNIT_WORK))/objects SYNTH_SCRIPT=$(CURDIR)/scripts/unit_cells.tcl do-yosys
+	cat $(UNIT_WORK)/reports/unit_cells.txt
