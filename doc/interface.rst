@@ -139,7 +139,12 @@ first edge with apb_pready 1. Accesses are 32 bits wide and word aligned
 An access to an address that is not in the register map, or to any register
 while the core logic is in reset, ends with apb_pslverr 1 and read data 0, and
 a write then has no effect. A write to a read-only register is ignored without
-an error. The bridge answers within 12 apb_pclk cycles when core_clk runs.
+an error. The bridge's core half performs an access (the write, the error
+decision and any side effect of a read) in the second core cycle after its
+synchronizer passes the request, takes the read data in the cycle after that,
+and toggles the acknowledge with the read data, so that the data is stable
+before the acknowledge leaves. The bridge answers within 12 apb_pclk cycles
+when core_clk runs.
 
 2 Registers
 ===========
@@ -215,11 +220,11 @@ address   name               counts
 0x200     RX_SLOTS           valid receive-tap slots
 0x204     TX_SLOTS           valid transmit-tap slots
 0x208     PASSED_SLOTS       slots that passed the filter
-0x20C     HEADER_RECORDS     header records written to the trace FIFO
-0x210     LATENCY_RECORDS    latency records written to the trace FIFO
-0x214     LOST_RECORDS       records discarded by the packer (2.4)
-0x218     WORDS_WRITTEN      words written to the trace FIFO
-0x21C     LOST_WORDS         words closed while the trace side is in reset
+0x20C     HEADER_RECORDS     header records in the words counted by WORDS_WRITTEN
+0x210     LATENCY_RECORDS    latency records in the words counted by WORDS_WRITTEN
+0x214     LOST_RECORDS       records discarded by the packer before their word closed (2.4)
+0x218     WORDS_WRITTEN      words closed by the packer, including those lost (2.4)
+0x21C     LOST_WORDS         closed words that never reach the trace port (2.4)
 0x220     COMPLETIONS        completions checked by the tracker
 0x224     BYTE_ERRORS        completions whose Byte Count did not match
 0x228     UNEXPECTED         completions that found no entry or a different key
@@ -229,20 +234,44 @@ address   name               counts
                              tracker or in the packer
 0x238     ERROR_SLOTS        valid slots with a non-zero controller status
 0x23C     PAYLOAD_BYTES      the tap byte counts of the slots that passed the filter
-0x240     SKIPPED_SLOTS      passed slots skipped at the coder's input (3.6)
+0x240     SKIPPED_SLOTS      passed slots skipped at the coder's input (3.7)
 ========  =================  =============================================================
 
 2.4 Loss accounting
 -------------------
 
 Under sustained load the block keeps what the trace port can drain and skips
-the rest at the coder's input, before any dictionary lookup (3.6). A skipped
-slot is counted in SKIPPED_SLOTS and announced in the next header record. A
-record is lost only when the packer discards it at a trace-side or core reset,
-and a word is lost only when it is closed while the trace side is in reset.
-LOST_RECORDS and LOST_WORDS equal the sums of the record and word fields of
-the loss markers that follow. The header records that reach the trace port
-equal the passed slots less the skipped slots and the lost header records.
+the rest at the coder's input, before any dictionary lookup (3.7). A skipped
+slot is counted in SKIPPED_SLOTS and announced in the next header record or
+skip record (3.9).
+
+A record is lost when the packer discards it before its word is closed, which
+happens only at a trace-side or core reset (3.6), and it is then counted in
+LOST_RECORDS. A word is lost when the packer closes it while the trace side is
+in reset, or when it is written to the trace FIFO and the trace reset discards
+it from the FIFO, the prefetch buffer or the output register. Both kinds are
+counted in LOST_WORDS. A lost word stays counted in WORDS_WRITTEN, and its
+records stay counted in HEADER_RECORDS and LATENCY_RECORDS. The FIFO's
+discards are counted exactly, from a count of the words accepted at the trace
+port that crosses to the core side like the FIFO pointers (5).
+
+The decoder can rely on the identities below, which hold between two core
+resets once the block is quiet, while no marker field saturates and no
+counter wraps. Because a header record takes at least
+three double words, a lost word holds at most two header records.
+
+- The words that reach the trace port equal WORDS_WRITTEN less LOST_WORDS.
+- LOST_WORDS and LOST_RECORDS equal the sums of the word and record fields of
+  the loss markers that follow.
+- The passed slots equal SKIPPED_SLOTS plus HEADER_RECORDS plus the header
+  records among LOST_RECORDS.
+- The header records that reach the trace port equal HEADER_RECORDS less the
+  header records of the lost words, which is at least HEADER_RECORDS less twice
+  LOST_WORDS.
+
+A core reset clears the counters, so words held in the FIFO at a core reset
+are counted nowhere, and the marker that follows a core reset reads 0 words
+and 0 records.
 
 3 Trace format
 ==============
@@ -265,7 +294,10 @@ kind  record                  length in double words
 010   time sync               2
 011   latency                 3
 100   loss marker             2
+110   skip record             2
 ====  ======================  ================================================
+
+Kinds 101 and 111 are reserved.
 
 3.2 Header record
 -----------------
@@ -283,8 +315,8 @@ word    bits     field
 0       26       requester literal follows
 0       25:24    address: 00 none, 01 dictionary index, 10 literal follows (two words)
 0       23       attribute literal follows
-0       22:21    passed slots skipped since the previous header record, 3 for three
-                 or more (3.6)
+0       22:21    passed slots skipped since the previous header or skip record, in
+                 slot order, 3 for three or more (3.7)
 0       20:16    requester dictionary index (zero when the literal follows)
 0       15:0     time delta in core cycles
 1       31:24    Fmt and Type
@@ -362,7 +394,7 @@ word    bits     field
 ======  =======  ==============================================================
 0       31:29    kind, 100
 0       28:16    zero
-0       15:0     words lost since the last written word, 65,535 when more
+0       15:0     words lost since the last written word, 65,535 when more (2.4)
 1       31:0     records lost since the last written word, saturating
 ======  =======  ==============================================================
 
@@ -382,10 +414,10 @@ The decoder replays the same rules. It clears its three dictionaries and the
 time base at every loss marker, and the coder clears its own at the same point
 in the record stream. This is arranged by epochs: every loss (a trace-side reset
 whether or not a word was lost, and a core reset) clears the coder's
-dictionaries and flips a one-bit epoch. Header and time sync records
+dictionaries and flips a one-bit epoch. Header, time sync and skip records
 carry the epoch inside the block. Once a loss has happened the packer
-discards, and counts as lost, every header and time sync record of the old
-epoch, including those in its own stages and its partly filled word. The next
+discards, and counts as lost, every header, time sync and skip record of the
+old epoch, including those in its own stages and its partly filled word. The next
 word that is written begins with a loss marker, followed by a time sync
 record before the first header record. A core reset starts a new epoch, so the
 first word after a core reset also begins with a loss marker.
@@ -399,17 +431,35 @@ records, not as a lost word.
 
 The packer grants the coder a number of records for each cycle (0 to 4) from
 the free space of its record queue, less what is already admitted and still in
-the coder's stages. A time sync takes one of the granted places, ahead of the
-headers. The first passed slots of the cycle in slot order, up to the grant,
-are coded; the others are skipped before any lookup or insert, so the coder
-and the decoder keep equal dictionaries. The first header record after
-skipped slots carries their number in double word 0 bits 22 and 21 (3 for
-three or more, and SKIPPED_SLOTS has the exact count). When the trace FIFO is
-full the packer holds its complete word, its record queue fills and the grant
-falls to 0. A complete word is never discarded. Latency records take the
-packer's place ahead of queued header records and can therefore precede
-header records of earlier slots in the trace. The packer places at most two
-records per cycle and writes at most one word per core cycle.
+the coder's stages. A time sync or a skip record takes one of the granted
+places, ahead of the headers. When the FIFO is full the packer holds its
+complete word, its record queue fills and the grant falls to 0. A complete
+word is never discarded.
+
+Admission priority alternates between the taps. After a core reset the
+receive tap has priority, and priority passes to the other tap after every
+cycle in which at least one slot was admitted. The passed slots of the
+priority tap in slot order, then those of the other tap in slot order, are
+admitted up to the grant. The others are skipped before any lookup or insert,
+so the coder and the decoder keep equal dictionaries. The admitted slots are
+coded in slot order (3.6), whichever tap had priority, so that a transmit
+slot still sees the inserts of an admitted receive slot of its cycle.
+
+Every header record carries in double word 0 bits 22 and 21 the number of
+passed slots skipped between it and the header or skip record before it, in
+the order of cycles and then of slots, 3 for three or more. A skipped receive
+slot of a cycle in which the transmit tap had priority is therefore announced
+by the first admitted slot after it in that order, which can be a transmit
+slot of the same cycle. SKIPPED_SLOTS has the exact count.
+
+The packer places at most two records per cycle and writes at most one word
+per core cycle. When latency records and coder records (header, time sync and
+skip records) both wait, it places one of each, the latency record first.
+Otherwise it places up to two records of the kind that waits. Records of one
+kind keep their order, and a latency record can therefore precede header
+records of earlier slots in the trace. A coder record waits behind at most
+one latency record per cycle, so a header record's delivery does not depend on
+the latency traffic.
 
 3.8 Idle flush
 --------------
@@ -420,6 +470,32 @@ record therefore reaches the trace port within IDLE_CYCLES + 40 core cycles
 plus 8 trace cycles of its slot, when the FIFO is empty and trace_ready is 1.
 IDLE_CYCLES of 0 writes every partly filled word in the cycle after it was
 started.
+
+3.9 Skip record
+---------------
+
+A skip record carries the exact number of passed slots skipped since the
+header or skip record before it, for skipped slots that no header record
+follows. It is a coder record and takes a granted place.
+
+======  =======  ==========================================================
+word    bits     field
+======  =======  ==========================================================
+0       31:29    kind, 110
+0       28:0     zero
+1       31:0     passed slots skipped since the previous header or skip
+                 record, 2^32 - 1 when more
+======  =======  ==========================================================
+
+The coder writes a skip record in a cycle in which slots have been skipped
+since the last header or skip record, no passed slot is in its lookup stage,
+none has been there in the previous IDLE_CYCLES core cycles (and at least in
+the previous one), and the grant is at least 1. A slot skipped just before traffic stops or tracing is disabled
+is therefore announced within 2 x IDLE_CYCLES + 40 core cycles plus 8 trace
+cycles of its slot, when the FIFO is empty and trace_ready is 1. A skip record
+belongs to its epoch like a header record and is discarded with it at a loss
+(3.6). Between two losses, SKIPPED_SLOTS equals the sum of the skip records'
+counts and the header records' skip fields as long as no field reads 3.
 
 4 Tag tracker
 =============
@@ -609,8 +685,11 @@ trace   FIFO read side, prefetch buffer,      the core side starts a new epoch, 
         output register; trace_valid is 0     write pointer at zero and writes no words;
                                               header records wait in the packer, words
                                               closed meanwhile hold latency records only and
-                                              are counted as lost; the first word after the
-                                              release begins with a loss marker
+                                              are counted as lost; the words discarded from
+                                              the FIFO, the prefetch buffer and the output
+                                              register are counted as lost (2.4); the first
+                                              word after the release begins with a loss
+                                              marker
 APB     the bridge, both halves               core registers keep their values; an access
                                               whose request has reached the core completes
                                               there, else it is not performed; apb_pready is
@@ -656,5 +735,10 @@ rule written during traffic                  applies from one cycle on, to whole
 counter read while it counts                 the value of one cycle (2.3)
 FIFO full                                    the packer holds its word and the coder skips
                                              slots, which are counted and announced (3.7)
+both taps beyond the grant                   priority alternates between the taps, admitted
+                                             slots are coded in slot order (3.7)
+latency and coder records waiting            one of each is placed, the latency record
+                                             first (3.7)
+skipped slots that no header follows         a skip record after IDLE_CYCLES (3.9)
 reset of one domain, first cycle after       section 5
 ===========================================  ===================================================
