@@ -16,6 +16,7 @@ KIND_HEADER  = 0b001
 KIND_SYNC    = 0b010
 KIND_LATENCY = 0b011
 KIND_LOSS    = 0b100
+KIND_SKIP    = 0b110
 
 OUTBOUND = 0
 INBOUND  = 1
@@ -80,6 +81,11 @@ class Loss:
     records: int
 
 
+@dataclass(frozen=True)
+class Skip:
+    count: int
+
+
 def header_record(slot, completer_sent=True):
     """The decoded header record that a slot should give."""
     common = dict(tap=slot.tap, slot=slot.slot, time=slot.time, fmt_type=slot.fmt_type,
@@ -106,6 +112,10 @@ def sync_dwords(time):
 
 def loss_dwords(words, records):
     return [(KIND_LOSS << 29) | min(words, 0xFFFF), min(records, 0xFFFFFFFF)]
+
+
+def skip_dwords(count):
+    return [KIND_SKIP << 29, min(count, 0xFFFFFFFF)]
 
 
 def latency_dwords(record):
@@ -159,7 +169,10 @@ class Coder:
             dictionary.clear()
         self.base = None
 
-    def code(self, slot):
+    def sync_needed(self, time):
+        return self.base is None or time - self.base > 0xFFFF
+
+    def code(self, slot, skipped=0):
         records = []
         if self.base is None or slot.time - self.base > 0xFFFF:
             records.append(sync_dwords(slot.time))
@@ -192,7 +205,7 @@ class Coder:
 
         dw0 = ((KIND_HEADER << 29) | (slot.tap << 28) | (slot.slot << 27)
                | (requester_literal << 26) | (address_mode << 24) | (attribute_literal << 23)
-               | (requester_index << 16) | delta)
+               | (min(skipped, 3) << 21) | (requester_index << 16) | delta)
         if slot.is_completion:
             low = (slot.status << 1) | slot.bcm
             tail = (slot.byte_count << 10) | (slot.lower_address << 3)
@@ -203,6 +216,59 @@ class Coder:
         dw2 = (address_index << 27) | (attribute_index << 22) | tail
         records.append([dw0, dw1, dw2] + literals)
         return records
+
+
+# ----------------------------------------------------------------------
+# Admission and placement
+# ----------------------------------------------------------------------
+
+class Admission:
+    """Admission of the passed slots of one cycle against the packer's grant.
+
+    The tap served first alternates after every cycle that admits a slot.
+    Admitted slots are coded in slot order, and each header announces the
+    passed slots skipped since the header or skip record before it.
+    """
+
+    def __init__(self):
+        self.transmit_first = False
+        self.pending        = 0
+        self.skipped        = 0
+
+    def cycle(self, passed, grant, sync):
+        """Skip field of each admitted position, for the passed positions."""
+        places = grant - 1 if sync else grant
+        order = (2, 3, 0, 1) if self.transmit_first else (0, 1, 2, 3)
+        ranked = [position for position in order if position in passed]
+        admitted = set(ranked[:max(places, 0)])
+        if admitted:
+            self.transmit_first = not self.transmit_first
+
+        fields = {}
+        for position in sorted(passed):
+            if position in admitted:
+                fields[position] = min(self.pending, 3)
+                self.pending = 0
+            else:
+                self.pending += 1
+                self.skipped += 1
+        return fields
+
+    def skip_record(self):
+        """Count of a skip record, or None when no slot is pending."""
+        if not self.pending:
+            return None
+        count, self.pending = self.pending, 0
+        return count
+
+
+def placement(latency_waiting, coder_waiting):
+    """Kinds of the records that the packer places in one cycle, in order."""
+    if latency_waiting and coder_waiting:
+        return ['latency', 'coder']
+    if latency_waiting:
+        return ['latency'] * min(latency_waiting, 2)
+    return ['coder'] * min(coder_waiting, 2)
 
 
 # ----------------------------------------------------------------------
@@ -220,25 +286,30 @@ class Packer:
         self.attempts     = 0
         self.current      = []
         self.records      = 0
+        self.headers      = 0
+        self.header_count = 0
         self.marked       = False
         self.marker_due   = True
         self.last_time    = None
         self.words_lost   = 0
         self.records_lost = 0
+        self.lost_total   = [0, 0]
 
     def close(self):
         """Write the current word; True when the FIFO lost it."""
         if not self.current:
             return False
         dwords = self.current + [0] * (WORD_DWORDS - len(self.current))
-        records, marked = self.records, self.marked
-        self.current, self.records, self.marked = [], 0, False
+        marked = self.marked
+        self.header_count += self.headers
+        self.current, self.records, self.headers, self.marked = [], 0, 0, False
         self.attempts += 1
 
+        # A lost word stays counted as written, with its records
         if self.attempts - 1 in self.lost_words:
-            self.words_lost   += 1
-            self.records_lost += records
-            self.marker_due    = True
+            self.words_lost    += 1
+            self.lost_total[0] += 1
+            self.marker_due     = True
             self.coder.restart()
             return True
 
@@ -271,43 +342,75 @@ class Packer:
             self.marker_due = False
         self.current += dwords
         self.records += 1
+        self.headers += dwords[0] >> 29 == KIND_HEADER
         return True
 
     def discard(self):
-        self.records_lost += 1
+        self.records_lost  += 1
+        self.lost_total[1] += 1
 
 
-def encode(cycles, depth=DICT_DEPTH, lost_words=(), tracker=None, idle_cycles=IDLE_CYCLES):
+def encode(cycles, depth=DICT_DEPTH, lost_words=(), tracker=None, idle_cycles=IDLE_CYCLES,
+           grants=None, counts=None):
     """Trace words of a sequence of cycles, each a list of (slot, passed).
 
     Records of one cycle are ordered time sync and headers in slot order,
     then outbound and inbound latency records. A word lost at the FIFO
     discards the header and time sync records of the rest of its cycle,
-    since the coder handled them in the old epoch.
+    since the coder handled them in the old epoch. With grants, one grant
+    per cycle, passed slots beyond the grant are skipped and announced, and
+    a skip record follows IDLE_CYCLES after the last passed slot. counts,
+    a dictionary, receives the packer's word and record counts.
     """
-    coder  = Coder(depth)
-    packer = Packer(coder, lost_words, idle_cycles)
-    for entries in cycles:
+    coder     = Coder(depth)
+    packer    = Packer(coder, lost_words, idle_cycles)
+    admission = Admission()
+    last_pass = None
+
+    def skip_record(time):
+        count = admission.skip_record()
+        if count is not None:
+            packer.idle(time)
+            packer.add(skip_dwords(count), time)
+
+    for number, entries in enumerate(cycles):
         entries = sorted(entries, key=lambda entry: entry[0].position)
         if not entries:
             continue
         time = entries[0][0].time
+        passed = [slot for slot, passed in entries if passed and not slot.error]
+        if last_pass is not None and time - last_pass > max(idle_cycles, 1):
+            skip_record(last_pass + max(idle_cycles, 1))
         packer.idle(time)
+        if passed:
+            last_pass = time
+
+        if grants is None:
+            fields = {slot.position: 0 for slot in passed}
+        else:
+            fields = admission.cycle({slot.position for slot in passed}, grants[number],
+                                     coder.sync_needed(time))
         old_epoch = False
-        for slot, passed in entries:
-            if not passed or slot.error:
+        for slot in passed:
+            if slot.position not in fields:
                 continue
             if old_epoch:
                 packer.discard()
                 continue
-            for dwords in coder.code(slot):
+            for dwords in coder.code(slot, fields[slot.position]):
                 if not packer.add(dwords, time):
                     old_epoch = True
                     break
         if tracker is not None:
             for record in sorted(tracker.cycle(entries), key=lambda record: record.table):
                 packer.add(latency_dwords(record), time, epoch_bound=False)
+    if last_pass is not None:
+        skip_record(last_pass + max(idle_cycles, 1))
     packer.close()
+    if counts is not None:
+        counts.update(words_written=packer.attempts, lost_words=packer.lost_total[0],
+                      header_records=packer.header_count, lost_records=packer.lost_total[1],
+                      skipped_slots=admission.skipped)
     return packer.words
 
 
@@ -356,7 +459,7 @@ class Decoder:
     def length(kind, dw0):
         if kind == KIND_HEADER:
             return 3 + bits(dw0, 26, 26) + 2 * (bits(dw0, 25, 24) == 2) + bits(dw0, 23, 23)
-        if kind in (KIND_SYNC, KIND_LOSS):
+        if kind in (KIND_SYNC, KIND_LOSS, KIND_SKIP):
             return 2
         if kind == KIND_LATENCY:
             return 3
@@ -372,6 +475,10 @@ class Decoder:
             _zero(bits(dw[0], 28, 16), 'loss marker bits 28:16')
             self.clear()
             return Loss(bits(dw[0], 15, 0), dw[1])
+
+        if kind == KIND_SKIP:
+            _zero(bits(dw[0], 28, 0), 'skip record bits 28:0')
+            return Skip(dw[1])
 
         if kind == KIND_LATENCY:
             _zero(bits(dw[0], 20, 10), 'latency bits 20:10')

@@ -5,8 +5,9 @@
 import random
 import unittest
 
-from trc_model import (Coder, Decoder, DecodeError, Header, Latency, Loss,
-                       TimeSync, Tracker, decode, encode, header_record, latency_dwords)
+from trc_model import (Admission, Coder, Decoder, DecodeError, Header, Latency, Loss, Skip,
+                       TimeSync, Tracker, decode, encode, header_record, latency_dwords,
+                       placement, skip_dwords)
 from trc_tlp import RX, TX, header_of, slot_from_header, tlp
 
 REQUESTERS = [0x0000, 0x0100, 0x0208, 0x0300, 0x1A00, 0x2B01, 0x3C02, 0x4D03, 0xFFFF]
@@ -55,6 +56,19 @@ def passed_slots(cycles):
 
 def headers(records):
     return [record for record in records if isinstance(record, Header)]
+
+
+def header_count(word):
+    """Header records in one word, from the kinds and lengths alone."""
+    count, k = 0, 0
+    while k < 8:
+        dword = (word >> (32 * k)) & 0xFFFF_FFFF
+        if dword == 0:
+            break
+        kind = dword >> 29
+        count += kind == 0b001
+        k += Decoder.length(kind, dword)
+    return count
 
 
 class RoundTrip(unittest.TestCase):
@@ -206,7 +220,8 @@ class WordLoss(unittest.TestCase):
         self.assertEqual(len(markers), 2)
         marker = records[markers[1]]
         self.assertEqual(marker.words, 1)
-        self.assertEqual(marker.records, len(slots) - len(decoded))
+        lost_headers = header_count(clean[literal_word])
+        self.assertEqual(marker.records, len(slots) - len(decoded) - lost_headers)
         following = [record for record in records[markers[1]:]
                      if isinstance(record, (Header, TimeSync))]
         self.assertIsInstance(following[0], TimeSync)
@@ -237,6 +252,104 @@ class WordLoss(unittest.TestCase):
             decode([first, after_loss])
 
 
+    def test_loss_identities(self):
+        cycles = random_cycles(11, 400)
+        for lost in ({3}, {10, 11, 12}, {40, 90}):
+            with self.subTest(lost=sorted(lost)):
+                counts = {}
+                words = encode(cycles, lost_words=lost, counts=counts)
+                records = decode(words)
+                markers = [record for record in records if isinstance(record, Loss)]
+                self.assertEqual(len(words), counts['words_written'] - counts['lost_words'])
+                self.assertEqual(sum(marker.words for marker in markers), counts['lost_words'])
+                self.assertEqual(sum(marker.records for marker in markers), counts['lost_records'])
+                seen = len(headers(records))
+                self.assertLessEqual(counts['header_records'] - 2 * counts['lost_words'], seen)
+                self.assertLessEqual(seen, counts['header_records'])
+                passed = len(passed_slots(cycles))
+                self.assertLessEqual(counts['header_records'], passed)
+                self.assertLessEqual(passed, counts['header_records'] + counts['lost_records'])
+
+
+class Admitted(unittest.TestCase):
+
+    def test_priority_alternates_between_taps(self):
+        admission = Admission()
+        everything = {0, 1, 2, 3}
+        fields = [admission.cycle(everything, 2, False) for _ in range(4)]
+        self.assertEqual([sorted(cycle) for cycle in fields], [[0, 1], [2, 3], [0, 1], [2, 3]])
+        self.assertEqual(fields[1], {2: 3, 3: 0})
+        self.assertEqual(fields[2], {0: 0, 1: 0})
+        self.assertEqual(admission.skipped, 8)
+
+    def test_priority_moves_only_on_admission(self):
+        admission = Admission()
+        everything = {0, 1, 2, 3}
+        admitted = [sorted(admission.cycle(everything, grant, False)) for grant in (2, 0, 2, 0, 2)]
+        self.assertEqual(admitted, [[0, 1], [], [2, 3], [], [0, 1]])
+
+    def test_skipped_slot_between_admitted_slots(self):
+        admission = Admission()
+        admission.cycle({0}, 1, False)
+        fields = admission.cycle({0, 1, 2}, 2, False)
+        self.assertEqual(fields, {0: 0, 2: 1})
+        self.assertEqual(admission.pending, 0)
+        fields = admission.cycle({0, 1, 3}, 3, True)
+        self.assertEqual(fields, {0: 0, 1: 0})
+        self.assertEqual(admission.pending, 1)
+
+    def test_time_sync_takes_a_place(self):
+        admission = Admission()
+        self.assertEqual(admission.cycle({0, 1, 2, 3}, 4, True), {0: 0, 1: 0, 2: 0})
+        self.assertEqual(admission.cycle({0, 1}, 1, True), {})
+        self.assertEqual(admission.pending, 3)
+
+    def test_placement_shares_the_places(self):
+        self.assertEqual(placement(2, 2), ['latency', 'coder'])
+        self.assertEqual(placement(1, 5), ['latency', 'coder'])
+        self.assertEqual(placement(6, 0), ['latency', 'latency'])
+        self.assertEqual(placement(0, 1), ['coder'])
+        self.assertEqual(placement(0, 0), [])
+
+    def test_trailing_skip_record(self):
+        cycles = [[(tlp('MWr', position >> 1, position & 1, 100, address=0x1000), True)
+                   for position in range(4)]]
+        for number in range(3):
+            cycles.append([(tlp('MWr', position >> 1, position & 1, 101 + number,
+                                address=0x1000), True) for position in range(4)])
+        records = decode(encode(cycles, grants=[4, 0, 0, 0]))
+        self.assertEqual(len(headers(records)), 3)
+        self.assertEqual(records[-1], Skip(13))
+
+    def test_skips_are_announced_exactly(self):
+        generator = random.Random(5)
+        for seed in range(6):
+            with self.subTest(seed=seed):
+                cycles = random_cycles(seed, 300)
+                grants = [generator.choice([0, 1, 2, 2, 3, 4, 4]) for _ in cycles]
+                counts = {}
+                records = decode(encode(cycles, grants=grants, counts=counts))
+                expected = passed_slots(cycles)
+                announced = 0
+                position = 0
+                for record in records:
+                    if isinstance(record, Skip):
+                        announced += record.count
+                        position += record.count
+                    elif isinstance(record, Header):
+                        if record.skipped < 3:
+                            position += record.skipped
+                        else:
+                            while header_record(expected[position], record.completer is not None) != record:
+                                position += 1
+                        self.assertEqual(record, header_record(expected[position],
+                                                               record.completer is not None))
+                        announced += record.skipped
+                        position += 1
+                self.assertEqual(position, len(expected))
+                self.assertEqual(counts['header_records'] + counts['skipped_slots'], len(expected))
+
+
 class Malformed(unittest.TestCase):
 
     SYNC = [0b010 << 29, 7]
@@ -245,6 +358,8 @@ class Malformed(unittest.TestCase):
         header = [(0b001 << 29) | (1 << 26) | (1 << 23), 0x30 << 24, 0, 0x0300 << 16, 0]
         cases = {
             'reserved kind':             word(0b101 << 29, 0),
+            'reserved kind 111':         word(0b111 << 29, 0),
+            'skip record reserved':      word(0b110 << 29 | 1, 4),
             'padding then data':         word(*self.SYNC, 0, 5),
             'straddling record':         word(*self.SYNC, *self.SYNC, *self.SYNC, *header[:2]),
             'marker not first':          word(*self.SYNC, 0b100 << 29, 0),
@@ -267,6 +382,8 @@ class Malformed(unittest.TestCase):
     def test_well_formed_reference(self):
         header = [(0b001 << 29) | (1 << 26) | (1 << 23), 0x30 << 24, 0, 0x0300 << 16, 0]
         self.assertEqual(len(decode([word(*self.SYNC, *header)])), 2)
+        self.assertEqual(decode([word(*skip_dwords(12))]), [Skip(12)])
+        self.assertEqual(skip_dwords(1 << 33)[1], (1 << 32) - 1)
 
     def test_skip_count_and_latency_drop_flag(self):
         header = [(0b001 << 29) | (1 << 26) | (1 << 23) | (3 << 21), 0x30 << 24, 0, 0x0300 << 16, 0]
