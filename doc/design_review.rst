@@ -11,7 +11,8 @@ alone, by working concrete cases through it: area and pins against the
 floorplan, timing budgets across boundaries and corners, the clock and power
 plans, and the design's own hazards. Each finding has a case that fails. The
 plan was fixed before the RTL, and the fixed plan was reviewed again, which
-gave S1 to S6.
+gave S1 to S6. The admission change of V1 was reviewed again, which gave A1
+to A5.
 
 1 Findings
 ==========
@@ -104,6 +105,35 @@ V1   under the sustained workload      high      passed slots beyond the packer'
      each loss restarted the                     announced, and a full FIFO holds the
      dictionaries, and the trace port            packer instead of losing a word
      drained 14.8% of trace cycles
+A1   sustained reads on both taps,     high      when latency and coder records both       +test=overflow and
+     each closed by one completion,              wait, the packer places one of each, so   make model-test, open until
+     fill both latency queues, the               a header leaves in every word and the     the run's check exists
+     packer places two latency                   grant follows the coder queue's pops
+     records a cycle, the grant falls
+     to 0 and coded headers wait past
+     the delivery bound
+A2   posted writes on all four slots   high      the tap served first at admission         +test=overflow and
+     with the FIFO full trace no                 alternates after every cycle that         make model-test, open until
+     transmit header, because a grant            admits a slot, and the admitted slots     the run's check exists
+     of 0 or 2 always goes to receive            are coded in slot order, so dictionary
+     slots 0 and 1                               order is unchanged
+A3   twelve slots skipped in three     medium    a skip record with the exact count is     +test=registers and
+     cycles, then no traffic or                  written once no passed slot has reached   make model-test, open until
+     tracing disabled: no header                 the coder for IDLE_CYCLES, and each       the run's check exists
+     carries the skip count and no               header counts the skips before it in
+     loss marker is written                      slot order
+A4   a trace reset with the FIFO full  medium    the FIFO counts accepted words in Gray    +test=trace_reset,
+     discards 67 words, which the                code across the read pointer's            +test=core_reset and
+     marker reports as 0 words, with             synchronizers, and the words between it   make model-test, open until
+     134 header records counted as               and the words written are counted in      the run's check exists
+     written                                     LOST_WORDS and the marker; a lost word
+                                                 stays in WORDS_WRITTEN with its records
+A5   the rates count double words,     medium    the rates are counted in records per      +test=workload,
+     but a record never straddles                word: 1.6 headers per ns (40%) with all   +test=overflow, open until
+     two words, so the drain carries             hits, 0.8 (20%) with all literals, and    their rate checks exist
+     1.6 headers per ns (40%), not               the expected skip and drop rates of both
+     2.1 (53%), and 1.6 latency                  runs are derived
+     records against the tracker's 2
 ===  ================================  ========  ========================================  ============================
 
 2 Second review
@@ -154,7 +184,44 @@ either edge, and no timing check covered it. core_rst_n is now released
 synchronously to core_clk, and sign-off checks recovery and removal at its
 synchronizer in the func mode.
 
-3 Open rows
+3 Admission review
+==================
+
+The admission change (V1) was reviewed by working sustained traffic through
+the packer's grant, the record queues and the resets, which gave A1 to A5.
+
+A1. Latency records took the packer's places ahead of queued headers, and
+with a latency record from each table in every cycle the coder queue never
+popped. The grant fell to 0, every slot was skipped, and the headers already
+coded waited without bound. When both kinds wait the packer now places one of
+each, the latency record first (interface specification, section 3.7).
+
+A2. Admission took the first passed slots in slot order, so under a grant of
+0 or 2 the receive tap always won. The tap served first now alternates after
+every cycle that admits a slot. Admitted slots are still coded in slot order,
+and a header's skip field counts the skipped slots before it in that order,
+which can include receive slots of its own cycle.
+
+A3. A skip count was carried only by the next header record, so skips before
+a quiet link or a disabled trace were never announced. A skip record with the
+exact count now follows once no passed slot has reached the coder for
+IDLE_CYCLES (interface specification, section 3.9).
+
+A4. The words that a trace reset discards from the FIFO, its prefetch buffer
+and its output register were counted as written and never as lost. The FIFO
+now counts the words accepted at the trace port on the trace side, in a
+counter that only the core reset clears, and its Gray code crosses with the
+read pointer. The core side takes the difference from its words written six
+cycles after it sees the reset. The records of a lost word stay counted as
+written, and the decoder's identities are stated in the interface
+specification, section 2.4.
+
+A5. The rate table counted double words, which ignores that a record never
+straddles two words. It now counts records per word and derives the skip and
+drop rates that the workload and overflow runs check (Navelwort-TRC
+specification, section 5.2).
+
+4 Open rows
 ===========
 
 The tree stage of run 4 gave the first clock report. For R5, the early

@@ -135,21 +135,54 @@ capture           trc_capture     2       registers the four slots at the ports,
                                           the timestamp, decodes the fields
 filter            trc_filter      2       eight rules on all four slots, compares in the
                                           first stage and combines in the second
-dictionary coder  trc_dict        2       three dictionaries of DICT_DEPTH entries, FIFO
-                                          replacement, header records
+dictionary coder  trc_dict        2       admission, three dictionaries of DICT_DEPTH
+                                          entries, FIFO replacement, header, time sync
+                                          and skip records
 tag tracker       trc_tracker     4       outbound and inbound tables, allocation,
                                           completion check, latency records
 packer            trc_packer      3       records into 256-bit words, at most one word
                                           per core cycle
 trace FIFO        trc_trace_fifo          64 words in four macros, two-word prefetch
-                                          buffer and output register on trace_clk
+                                          buffer and output register on trace_clk,
+                                          count of the words lost at a trace reset
 APB registers     trc_apb_regs            APB slave, bridge to core_clk, rules, control
-                                          and counters
+                                          and counters, read select in two steps
 ================  ==============  ======  ==============================================
 
 The dictionaries are updated in slot order within a cycle: receive slot 0,
 receive slot 1, transmit slot 0, transmit slot 1. A slot sees the inserts of
-the slots before it, and the decoder replays the same order.
+the slots before it, and the decoder replays the same order. Admission in the
+coder's lookup stage picks the slots to be coded before any lookup, and the
+tap served first alternates between cycles (interface specification, section
+3.7). Both rankings of the passed slots are formed from registers, the
+registered priority picks one, and the late time sync decision picks between
+the plain grant and the grant less one, so that no chain across the four
+slots and the queue state is formed in the lookup stage. The skip fields of
+the headers and the exact count for a skip record are formed one stage later,
+in the encode stage.
+
+The packer places two records a cycle, and when latency and coder records
+both wait it places one of each. This is the same multiplexer as for two
+records of one kind, with the second place's priority turned from the second
+latency record to the first coder record.
+
+The trace FIFO counts the words accepted at the trace port in a 7-bit Gray
+counter that the trace reset does not clear. It crosses to the core side in
+the read pointer's two-stage synchronizers, with the read pointer's bound of
+one core period, and the core side subtracts it from its own count of words
+written six core cycles after it sees the trace reset. By then the last
+accepted word has been counted and has crossed (the count changes at most
+1.25 ns after the reset and then needs at most 3 ns through the bounded path
+and the synchronizer). The difference, at most 67 words, is the number of
+words that the reset discarded, and the core side reads the FIFO full until
+it is taken.
+
+The APB registers are read in two core cycles. The access cycle registers a
+one-hot select of the addressed register, all zero for a refused access, and
+the next cycle takes the AND-OR of the selected value into the response
+register and toggles the acknowledge. The register read of run 5, address
+decode and a select among about 1,500 register bits in one cycle, missed
+setup by 50 ps at SS. Each step now holds half of that path.
 
 The tracker takes all slots from the filter's output stage, whether they
 passed or not, with their literal fields and filter results. It works beside
@@ -180,49 +213,102 @@ the interface specification, section 3.
 5.2 Rates
 ---------
 
-The taps can present more than the trace port drains. The rates below
-assume four slots in each core cycle and are given in DW per nanosecond,
-which is one core cycle.
+The taps can present more than the trace port drains. A record never
+straddles two words, so the trace port's capacity is set by the records that
+fit in one word of 8 DW, not by its double words. Two header records fit when
+their lengths add up to 8 DW or less (3 DW each when all fields hit their
+dictionaries), a header of 6 or 7 DW fills a word alone, and two latency
+records of 3 DW fit, or a latency record and a header of up to 5 DW. The
+rates below are per nanosecond, which is one core cycle, with four slots in
+each core cycle.
 
-=========================================================  ===================
-quantity                                                   DW per ns
-=========================================================  ===================
-header records, four slots of 3 to 7 DW                    12 to 28
-latency records, at most one per table, 3 DW each          up to 6
-packer output, one 256-bit word per core cycle             8
-trace drain, one 256-bit word per 1.25 ns trace cycle      6.4
-=========================================================  ===================
+=====================================================  =============  ===============
+quantity                                               words per ns   records per ns
+=====================================================  =============  ===============
+slots presented, four per core cycle                                  4
+packer output, one word per core cycle                 1.0
+trace drain, one word per 1.25 ns trace cycle          0.8
+headers drained, all fields hit, two per word          0.8            1.6 (40%)
+headers drained, all literals, one per word            0.8            0.8 (20%)
+latency records drained, two per word                  0.8            1.6
+latency records produced, one per table per cycle                     up to 2
+headers and latency records drained together,          0.8            0.8 and 0.8
+one of each per word
+=====================================================  =============  ===============
 
-The trace drain of 6.4 DW per ns carries at most 6.4 / 3 = 2.1 headers per ns
-when all fields hit their dictionaries, and 6.4 / 7 = 0.9 headers per ns
-when all are literals. That is 53% and 23% of the four headers per core
-cycle that the taps can present, before any latency or time sync record.
-Under sustained load the block must therefore give up slots, and it counts
-and marks each one instead of treating it as an error. It gives them up
-before coding, so that the coder's dictionaries never differ from the
+At most 40% of the four slots of a core cycle can therefore reach the trace,
+and 20% with all literals, before any latency or time sync record. Latency
+records alone can fill the drain at 1.6 per ns, below the tracker's 2 per ns.
+Under sustained load the block must give up slots and latency records, and it
+counts and marks each one instead of treating it as an error. It gives slots
+up before coding, so that the coder's dictionaries never differ from the
 decoder's. The FIFO absorbs bursts. At the packer's rate of one word per core
 cycle against 0.8 words drained, it fills from empty in 64 / 0.2 = 320 core
 cycles, and from then on the packer holds its word and the coder skips slots.
+
+With the FIFO full and trace_ready 1, every word that leaves holds at least
+one header, because headers always wait under overload and the packer
+places one of each kind when both wait (interface specification, section
+3.7). With latency records arriving at L per ns, the drain carries all of
+them and 1.6 - L headers per ns while L is below 0.8, and 0.8 of each per ns
+above that, the rest of the latency records being dropped. With P passed
+slots per ns, the expected rates are then as follows.
+
+====================================  ======================================  ========================
+quantity                              rate                                    four slots a cycle
+====================================  ======================================  ========================
+headers traced, L below 0.8           at most 1.6 - L, at least 0.8 per ns    0.8 to 1.6 per ns
+skipped slots                         P less the headers traced               60% to 80% of P
+latency records dropped               L - 0.8 per ns when L is above 0.8,     none at L below 0.8,
+                                      else only bursts beyond the queues      beyond the queues
+====================================  ======================================  ========================
+
+The testbench runs check these rates as follows.
+
+- ``+test=workload`` presents four passed slots in every core cycle (P = 4),
+  so in its drain window the headers traced must lie between 0.8 and 1.6 per
+  ns (one or two per word) and the skipped slots between 60% and 80% of the
+  passed slots. Latency records are dropped only in bursts beyond the
+  packer's six entries and the tracker's four per table. At this revision the
+  run traced 5,089 header and 3,191 latency records in 4,883 words, skipped
+  18,243 slots and dropped 15 latency records, over the whole run.
+- ``+test=overflow`` presents each slot with 20% probability (P = 0.8). While
+  trace_ready is 0 and the FIFO is full, every passed slot is skipped and
+  every latency record is dropped once the coder queue (8 records) and the
+  latency queues (6 in the packer, 4 per table in the tracker) are full.
+  While trace_ready is 1 the drain carries up to 1.6 headers per ns against
+  P = 0.8, so no slot is skipped once the FIFO has drained. With trace_ready
+  at random 30% of trace cycles the drain is 0.24 words per ns, at most 0.48
+  headers per ns, so at least 40% of the passed slots are skipped. At this
+  revision the run traced 1,402 header and 312 latency records, skipped 1,450
+  slots and dropped 95 latency records, over the whole run.
 
 5.3 Admission and loss
 ----------------------
 
 The packer grants the coder up to four records in each cycle from the free
 space of its record queue, less what the coder already holds (interface
-specification, section 3.7). Passed slots beyond the grant are skipped before
-any dictionary lookup. A full FIFO makes the packer hold its complete word,
-its queue fills, and the grant falls to zero, so a complete word is never
-discarded. Slots and records are given up at the points below.
+specification, section 3.7). The passed slots of the tap with priority come
+first, and priority alternates after every cycle that admits a slot. Passed
+slots beyond the grant are skipped before any dictionary lookup, and the
+admitted ones are coded in slot order. A full FIFO makes the packer hold its
+complete word, its queue fills, and the grant falls to zero, so a complete
+word is never discarded. Slots and records are given up at the points below.
 
 ======================  ====================================  =============  ===========================
 point                   what is given up                      counter        mark in the trace
 ======================  ====================================  =============  ===========================
 coder input             passed slots beyond the grant         SKIPPED_SLOTS  skip count in the next
-                                                                             header record
-packer                  header and time sync records of the   LOST_RECORDS   loss marker, new epoch
-                        old epoch at a trace or core reset
+                                                                             header record, or a skip
+                                                                             record after IDLE_CYCLES
+packer                  header, time sync and skip records    LOST_RECORDS   loss marker, new epoch
+                        of the old epoch at a trace or core
+                        reset
 packer, trace in reset  words closed while the trace side     LOST_WORDS     loss marker, new epoch
                         is in reset
+trace FIFO              words written and discarded at a      LOST_WORDS     loss marker, new epoch
+                        trace reset, with the prefetch
+                        buffer and the output register
 tracker bank queue      an allocation or a lookup             QUEUE_DROPS    lost flag in the entry's
                                                                              latency record
 record queues           a latency record                      RECORD_DROPS   drop flag in the next
@@ -231,7 +317,10 @@ record queues           a latency record                      RECORD_DROPS   dro
 
 A trace reset starts a new epoch whether or not a word was lost, because the
 decoder clears its dictionaries at the loss marker that follows it. Latency
-records carry no dictionary index and are not discarded for their epoch.
+records carry no dictionary index and are not discarded for their epoch. A
+lost word stays counted in WORDS_WRITTEN with its records, so the words that
+reach the trace port equal WORDS_WRITTEN less LOST_WORDS (interface
+specification, section 2.4).
 
 5.4 Throughput figure
 ---------------------
