@@ -182,7 +182,8 @@ one-hot select of the addressed register, all zero for a refused access, and
 the next cycle takes the AND-OR of the selected value into the response
 register and toggles the acknowledge. The register read of run 5, address
 decode and a select among about 1,500 register bits in one cycle, missed
-setup by 50 ps at SS. Each step now holds half of that path.
+setup by 50 ps at SS. The split leaves the address decode in the first step
+and the AND-OR of the register bits in the second.
 
 The tracker takes all slots from the filter's output stage, whether they
 passed or not, with their literal fields and filter results. It works beside
