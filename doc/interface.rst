@@ -140,10 +140,10 @@ An access to an address that is not in the register map, or to any register
 while the core logic is in reset, ends with apb_pslverr 1 and read data 0, and
 a write then has no effect. A write to a read-only register is ignored without
 an error. The bridge's core half performs an access (the write, the error
-decision and any side effect of a read) in the second core cycle after its
-synchronizer passes the request, takes the read data in the cycle after that,
-and toggles the acknowledge with the read data, so that the data is stable
-before the acknowledge leaves. The bridge answers within 12 apb_pclk cycles
+decision and any side effect of a read) in the core cycle after its
+synchronizer passes the request. It takes the read data in the cycle after
+that and toggles the acknowledge together with it, so that the data is
+stable before the acknowledge leaves. The bridge answers within 12 apb_pclk cycles
 when core_clk runs.
 
 2 Registers
@@ -490,9 +490,10 @@ word    bits     field
 The coder writes a skip record in a cycle in which slots have been skipped
 since the last header or skip record, no passed slot is in its lookup stage,
 none has been there in the previous IDLE_CYCLES core cycles (and at least in
-the previous one), and the grant is at least 1. A slot skipped just before traffic stops or tracing is disabled
-is therefore announced within 2 x IDLE_CYCLES + 40 core cycles plus 8 trace
-cycles of its slot, when the FIFO is empty and trace_ready is 1. A skip record
+the previous one), and the grant is at least 1. A slot skipped just before
+traffic stops or tracing is disabled is therefore announced within
+2 x IDLE_CYCLES + 40 core cycles plus 75 trace cycles of its slot while
+trace_ready is 1, which includes the drain of a full FIFO. A skip record
 belongs to its epoch like a header record and is discarded with it at a loss
 (3.6). Between two losses, SKIPPED_SLOTS equals the sum of the skip records'
 counts and the header records' skip fields as long as no field reads 3.

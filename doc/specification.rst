@@ -267,8 +267,9 @@ latency records dropped               L - 0.8 per ns when L is above 0.8,     no
 The testbench runs check these rates as follows.
 
 - ``+test=workload`` presents four passed slots in every core cycle (P = 4),
-  so in its drain window the headers traced must lie between 0.8 and 1.6 per
-  ns (one or two per word) and the skipped slots between 60% and 80% of the
+  so a drain window of W words must carry between W and 2W header records,
+  apart from time sync records and the 8 records of the coder queue at the
+  window's edges, and the skipped slots must lie between 60% and 80% of the
   passed slots. Latency records are dropped only in bursts beyond the
   packer's six entries and the tracker's four per table. At this revision the
   run traced 5,089 header and 3,191 latency records in 4,883 words, skipped
