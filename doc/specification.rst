@@ -67,14 +67,15 @@ trace_clk  trace fabric  800 MHz    1.250 ns  25 ps               8 ps
 apb_pclk   system APB    100 MHz    10.0 ns   300 ps              8 ps
 =========  ============  =========  ========  ==================  =================
 
-The trace FIFO's Gray-coded pointers cross through two-stage synchronizers.
-The APB bridge crosses by a request toggle into core_clk and an acknowledge
+The trace FIFO's Gray-coded pointers cross through two-stage synchronizers,
+and the count of words accepted at the trace port crosses into core_clk
+beside the read pointer in the same way. The APB bridge crosses by a request toggle into core_clk and an acknowledge
 toggle into apb_pclk, which qualify the held address and data. The reset
 state of each domain crosses into the domains that depend on it. Each
 crossing is bounded by a maximum delay without clock latency, with its hold
 check removed, to one period of the receiving clock. The Gray-coded pointers
-are bounded to 1.0 ns, one core_clk period, in both directions, which keeps
-at most one pointer bit in flight. No clock groups or full false paths are
+and the accepted count are bounded to 1.0 ns, one core_clk period, in both
+directions, which keeps at most one bit of each in flight. No clock groups or full false paths are
 used.
 
 3.2 Resets
@@ -714,7 +715,7 @@ APB inputs and outputs                            10000 - 4000 - 300     5700 ps
 
 The taps and the trace outputs meet their registers through one buffer and
 no logic. trace_ready passes a buffer tree and one mux level to about 260
-register selects, planned at about 230 ps at SS against its 675 ps. On the
+register selects and the enables of the 14 accepted-count flops, planned at about 230 ps at SS against its 675 ps. On the
 hold side, the taps and core_rst_n change at least 30 ps after the edge. That
 covers the 8 ps hold uncertainty and leaves 22 ps, with the input buffer's
 delay, for the register's hold time and its distance from the mean arrival.
@@ -840,3 +841,18 @@ specified, and the size plan is the measured one.
 Under sustained load the coder skips the slots that the packer cannot take
 (section 5.3). The skipped slots are counted and announced, but their headers
 do not reach the trace.
+
+A header record's skip field saturates at 3, so the exact number of skipped
+slots reaches the decoder only through skip records and SKIPPED_SLOTS. A
+pending skip count also survives a loss, so the first skip record after a
+loss marker can count slots skipped before it.
+
+The header records inside FIFO words discarded at a trace reset are counted
+as written, because the core side does not know which words they were. The
+decoder can bound them, at most two headers for each lost word, but not
+count them exactly.
+
+When latency and coder records both wait, the packer places one of each, so
+under sustained reads closed by single completions on both taps about 60% of
+the latency records are dropped (RECORD_DROPS). Headers keep their share of
+the drain in exchange.
