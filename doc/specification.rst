@@ -423,7 +423,7 @@ synthesis to placement. The first syntheses showed that the function as
 specified needs about 2.7 times that, and the plan below is the measured
 one. The counts are synthesized standard cells with scan flops, at
 DICT_DEPTH 8, from ``make unit-cells``, which runs the flow's synthesis with
-each unit kept whole (run 5's RTL). Nothing is optimized across a unit's
+each unit kept whole, on the RTL of run 6. Nothing is optimized across a unit's
 boundary there, so the sum is about 5% above the flat synthesis.
 
 ==================================  ========  ========  ======
@@ -431,13 +431,13 @@ unit                                estimate  cells     flops
 ==================================  ========  ========  ======
 capture                             3,000     4,030     1,433
 filter                              11,000    17,875    1,663
-dictionary coder                    10,000    17,364    2,442
-tag tracker                         8,000     60,124    8,373
-packer                              8,000     15,186    3,059
-trace FIFO control and crossings    1,500     4,213     840
-APB registers and counters          3,500     9,396     2,236
+dictionary coder                    10,000    17,788    2,493
+tag tracker                         8,000     60,544    8,373
+packer                              8,000     15,411    3,072
+trace FIFO control and crossings    1,500     4,249     888
+APB registers and counters          3,500     8,628     2,320
 reset synchronizers                           45        8
-total                               45,000    128,233   20,054
+total                               45,000    128,570   20,250
 ==================================  ========  ========  ======
 
 The units exceed the estimate for these reasons.
@@ -463,9 +463,9 @@ The units exceed the estimate for these reasons.
 - The eight rules take 1,432 flops of APB registers, and the counters and
   the read select come on top.
 
-The flat synthesis of the same RTL gives 121,849 cells with 19,369 flops
-(run 2; 122,102 in run 5's sign-off), and the routed block holds 136,508
-standard cells (run 5). The growth of 1.12 from synthesis comes from port
+The flat synthesis of the same RTL gives 121,815 cells with 19,625 flops
+(run 6), and run 5's routed block, of the RTL before the admission review,
+holds 136,508 standard cells. The growth of 1.12 from synthesis comes from port
 buffers, the clock tree, repair buffers and above all 13,468 hold buffers,
 most of them on scan inputs in the shift mode. DICT_DEPTH, the sizing
 parameter (8 to 32 allowed), is set to 8, the end of the range nearest the

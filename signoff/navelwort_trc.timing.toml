@@ -74,7 +74,7 @@ output_ns      = [0.0, 4.0]
 scheme         = "synchroniser"
 from           = ["u_trace_fifo.g_read_sync[*].u_sync.data_in_reg",
                   "u_trace_fifo.g_write_sync[*].u_sync.data_in_reg"]
-reason         = "trace FIFO pointers in Gray code, one bit changing per step. The final netlist names each pointer register after the synchroniser input that it drives"
+reason         = "trace FIFO pointers and the count of accepted words, in Gray code, one bit changing per step. The final netlist names each pointer register after the synchroniser input that it drives"
 
 [[crossing]]
 scheme         = "synchroniser"
