@@ -445,6 +445,12 @@ so the coder and the decoder keep equal dictionaries. The admitted slots are
 coded in slot order (3.6), whichever tap had priority, so that a transmit
 slot still sees the inserts of an admitted receive slot of its cycle.
 
+With both taps presenting two passed slots in every cycle, each tap is
+therefore admitted first in every second admitting cycle, and it receives at
+least a third of the slots admitted in any two consecutive admitting cycles
+(the least share arises when the grant is 2 with one tap first and 1 with the
+other tap first).
+
 Every header record carries in double word 0 bits 22 and 21 the number of
 passed slots skipped between it and the header or skip record before it, in
 the order of cycles and then of slots, 3 for three or more. A skipped receive
