@@ -106,31 +106,31 @@ V1   under the sustained workload      high      passed slots beyond the packer'
      dictionaries, and the trace port            packer instead of losing a word
      drained 14.8% of trace cycles
 A1   sustained reads on both taps,     high      when latency and coder records both       +test=overflow and
-     each closed by one completion,              wait, the packer places one of each, so   make model-test, open until
-     fill both latency queues, the               a header leaves in every word and the     the run's check exists
-     packer places two latency                   grant follows the coder queue's pops
-     records a cycle, the grant falls
-     to 0 and coded headers wait past
+     each closed by one completion,              wait, the packer places one of each, so   make model-test
+     fill both latency queues, the               a header leaves in every word but a
+     packer places two latency                   latency-only word ahead of a 6 or 7 DW
+     records a cycle, the grant falls            header, and the grant follows the coder
+     to 0 and coded headers wait past            queue's pops
      the delivery bound
 A2   posted writes on all four slots   high      the tap served first at admission         +test=overflow and
-     with the FIFO full trace no                 alternates after every cycle that         make model-test, open until
-     transmit header, because a grant            admits a slot, and the admitted slots     the run's check exists
+     with the FIFO full trace no                 alternates after every cycle that         make model-test
+     transmit header, because a grant            admits a slot, and the admitted slots
      of 0 or 2 always goes to receive            are coded in slot order, so dictionary
      slots 0 and 1                               order is unchanged
-A3   twelve slots skipped in three     medium    a skip record with the exact count is     +test=registers and
-     cycles, then no traffic or                  written once no passed slot has reached   make model-test, open until
-     tracing disabled: no header                 the coder for IDLE_CYCLES, and each       the run's check exists
+A3   twelve slots skipped in three     medium    a skip record with the exact count is     +test=registers,
+     cycles, then no traffic or                  written once no passed slot has reached   +test=overflow and
+     tracing disabled: no header                 the coder for IDLE_CYCLES, and each       make model-test
      carries the skip count and no               header counts the skips before it in
      loss marker is written                      slot order
 A4   a trace reset with the FIFO full  medium    the FIFO counts accepted words in Gray    +test=trace_reset,
      discards 67 words, which the                code across the read pointer's            +test=core_reset and
-     marker reports as 0 words, with             synchronizers, and the words between it   make model-test, open until
-     134 header records counted as               and the words written are counted in      the run's check exists
+     marker reports as 0 words, with             synchronizers, and the words between it   make model-test
+     134 header records counted as               and the words written are counted in
      written                                     LOST_WORDS and the marker; a lost word
                                                  stays in WORDS_WRITTEN with its records
 A5   the rates count double words,     medium    the rates are counted in records per      +test=workload,
-     but a record never straddles                word: 1.6 headers per ns (40%) with all   +test=overflow, open until
-     two words, so the drain carries             hits, 0.8 (20%) with all literals, and    their rate checks exist
+     but a record never straddles                word: 1.6 headers per ns (40%) with all   +test=overflow
+     two words, so the drain carries             hits, 0.8 (20%) with all literals, and
      1.6 headers per ns (40%), not               the expected skip and drop rates of both
      2.1 (53%), and 1.6 latency                  runs are derived
      records against the tracker's 2

@@ -249,12 +249,18 @@ decoder's. The FIFO absorbs bursts. At the packer's rate of one word per core
 cycle against 0.8 words drained, it fills from empty in 64 / 0.2 = 320 core
 cycles, and from then on the packer holds its word and the coder skips slots.
 
-With the FIFO full and trace_ready 1, every word that leaves holds at least
-one header, because headers always wait under overload and the packer
-places one of each kind when both wait (interface specification, section
-3.7). With latency records arriving at L per ns, the drain carries all of
-them and 1.6 - L headers per ns while L is below 0.8, and 0.8 of each per ns
-above that, the rest of the latency records being dropped. With P passed
+With the FIFO full and trace_ready 1, headers always wait, and the packer
+places one record of each kind in a cycle when both wait (interface
+specification, section 3.7). A header of up to 5 DW then shares its word
+with a latency record. A header of 6 or 7 DW cannot, so it closes its word
+alone and the latency records placed beside it fill the next word, and such
+words alternate. Every word that leaves therefore holds at least one header,
+except a word of latency records only that is followed by a word beginning
+with a header of 6 or 7 DW. Where such words alternate the drain carries
+only 0.4 headers per ns, and up to 90% of the passed slots are skipped.
+With latency records arriving at L per ns, the drain carries all of them and
+1.6 - L headers per ns while L is below 0.8, and 0.8 of each per ns above
+that, the rest of the latency records being dropped. With P passed
 slots per ns, the expected rates are then as follows.
 
 ====================================  ======================================  ========================
@@ -269,10 +275,10 @@ latency records dropped               L - 0.8 per ns when L is above 0.8,     no
 The testbench runs check these rates as follows.
 
 - ``+test=workload`` presents four passed slots in every core cycle (P = 4),
-  so a drain window of W words must carry between W and 2W header records,
-  apart from time sync records and the 8 records of the coder queue at the
-  window's edges, and the skipped slots must lie between 60% and 80% of the
-  passed slots. Latency records are dropped only in bursts beyond the
+  so a drain window of W words holding V words of latency records only must
+  carry between W - V and 2W header records, apart from time sync records and
+  the 8 records of the coder queue at the window's edges, and the skipped
+  slots must lie between 60% and 80% of the passed slots. Latency records are dropped only in bursts beyond the
   packer's six entries and the tracker's four per table. At this revision the
   run traced 5,089 header and 3,191 latency records in 4,883 words, skipped
   18,243 slots and dropped 15 latency records, over the whole run.
@@ -284,8 +290,9 @@ The testbench runs check these rates as follows.
   P = 0.8, so no slot is skipped once the FIFO has drained. With trace_ready
   at random 30% of trace cycles the drain is 0.24 words per ns, at most 0.48
   headers per ns, so at least 40% of the passed slots are skipped. At this
-  revision the run traced 1,402 header and 312 latency records, skipped 1,450
-  slots and dropped 95 latency records, over the whole run.
+  revision the run traced 5,805 header and 1,969 latency records, skipped
+  12,247 slots and dropped 2,438 latency records, over the whole run, with
+  its sustained reads and posted writes on both taps.
 
 5.3 Admission and loss
 ----------------------
