@@ -46,7 +46,7 @@ final:     $(FLOW_RESULTS)/6_final.gds
 # file dates say. Each key also holds the key of the stage before it, and
 # the settings up to the section of the stage that follows.
 $(FLOW_KEYS)/synth.key:     KEY_FILES = $(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl
-$(FLOW_KEYS)/floorplan.key: KEY_FILES = flow/pins.tcl flow/scan_replace.tcl flow/macros.tcl flow/pdn.tcl
+$(FLOW_KEYS)/floorplan.key: KEY_FILES = flow/pins.tcl flow/scan_replace.tcl flow/macros.tcl flow/pdn.tcl flow/wire_rc.tcl
 $(FLOW_KEYS)/global.key:    KEY_FILES = flow/scan_stitch.tcl
 $(FLOW_KEYS)/place.key:     KEY_FILES =
 $(FLOW_KEYS)/cts.key:       KEY_FILES = flow/clock_prepare.tcl flow/clock_plan.tcl flow/clock_schedule.tcl
