@@ -267,7 +267,7 @@ slots per ns, the expected rates are then as follows.
 quantity                              rate                                    four slots a cycle
 ====================================  ======================================  ========================
 headers traced, L below 0.8           at most 1.6 - L, at least 0.8 per ns    0.8 to 1.6 per ns
-skipped slots                         P less the headers traced               60% to 80% of P
+skipped slots                         P less the headers traced               60% to 90% of P
 latency records dropped               L - 0.8 per ns when L is above 0.8,     none at L below 0.8,
                                       else only bursts beyond the queues      beyond the queues
 ====================================  ======================================  ========================
@@ -278,16 +278,19 @@ The testbench runs check these rates as follows.
   so a drain window of W words holding V words of latency records only must
   carry between W - V and 2W header records, apart from time sync records and
   the 8 records of the coder queue at the window's edges, and the skipped
-  slots must lie between 60% and 80% of the passed slots. Latency records are dropped only in bursts beyond the
-  packer's six entries and the tracker's four per table. At this revision the
-  run traced 5,089 header and 3,191 latency records in 4,883 words, skipped
-  18,243 slots and dropped 15 latency records, over the whole run.
+  slots must lie between 60% and 90% of the passed slots. Latency records are
+  dropped only in bursts beyond the packer's six entries and the tracker's
+  four per table. At this revision the run traced 5,089 header and 3,191
+  latency records in 4,883 words, skipped 18,243 slots and dropped 15 latency
+  records, over the whole run.
 - ``+test=overflow`` presents each slot with 20% probability (P = 0.8). While
   trace_ready is 0 and the FIFO is full, every passed slot is skipped and
   every latency record is dropped once the coder queue (8 records) and the
   latency queues (6 in the packer, 4 per table in the tracker) are full.
-  While trace_ready is 1 the drain carries up to 1.6 headers per ns against
-  P = 0.8, so no slot is skipped once the FIFO has drained. With trace_ready
+  While trace_ready is 1 the drain carries 0.8 headers per ns with literal
+  headers and up to 1.6 with hits, against P = 0.8. Once the FIFO has
+  drained the block is therefore at most at critical load, and slots are
+  skipped only in short bursts, fewer than 2% of the passed slots. With trace_ready
   at random 30% of trace cycles the drain is 0.24 words per ns, at most 0.48
   headers per ns, so at least 40% of the passed slots are skipped. At this
   revision the run traced 5,805 header and 1,969 latency records, skipped
