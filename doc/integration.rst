@@ -177,11 +177,15 @@ reported.
 9 Power and IR drop
 ===================
 
-The supply pins are the M8 and M9 straps over the block. Inside the block the
-static IR drop is at most 2% of the supply on each rail. It is measured from
-the chip's bumps, which are taken to land on every second M9 strap of each
-rail, 43.2 um apart across the straps and 46.4 um along them, at y = 25.4,
-71.8 and 118.2 um. The table gives the straps that carry feed points.
+The supply pins are the M8 and M9 straps over the block. The M9 straps are
+2.0 um wide, a VSS and a VDD strap in every 7.2 um, and the M8 straps are
+1.9 um wide, a pair in every 5.8 um. Inside the block the static IR drop is
+at most 2% of the supply on each rail. It is measured from the chip's bumps,
+which are taken to land on every sixth M9 strap of each rail, 43.2 um apart
+across the straps and 46.4 um along them, at y = 25.4, 71.8 and 118.2 um,
+each on a 1.6 um square centred on its strap. At each of these rows a VSS
+M8 strap (centre 1.45 um below) and a VDD M8 strap (1.45 um above) reach
+under the bumps. The table gives the straps that carry feed points.
 
 =====  ===================================================================
 rail   M9 strap centres with feed points (x, um)

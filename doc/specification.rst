@@ -689,20 +689,162 @@ synchronizer flops are not in the chains.
 12 Power grid and IR drop
 =========================
 
-The grid has M1 and M2 rails, M5 and M6 straps, and M8 and M9 straps that
-form the block's supply pins, which the chip's grid joins. Signals use M1 to
-M7. The macros get M5 straps over their M4 supply pins.
+The grid has M1 and M2 rails under the cell rows, M5, M6 and M7 straps, and
+M8 and M9 straps that form the block's supply pins, which the chip's grid
+joins. Signals use M2 to M7. The chip's bumps land on every sixth M9 strap
+of each net, 21 for VDD and 18 for VSS, at the places that the integration
+notes give (section 9). The macros get dense M5 straps over their M4 supply
+rails.
 
-Static IR drop is at most 2% of the supply on each rail, VDD and VSS
-separately, with the activity of the workload run. The supply is fed at the
-chip's bumps on the M9 pins, whose places the integration notes give
-(section 9). The register-file models carry Liberty power, and 1.5 mW is
-added on each of the six tag-table macros and 1.0 mW on each of the four
-FIFO macros, 13 mW in all.
+12.1 Limit
+----------
+
+Static IR drop is at most 2% of the supply, 14 mV at 0.7 V, on each rail,
+VDD and VSS separately, with the activity of the workload run. The supply is
+fed at the chip's bumps on the M9 pins. The register-file models carry
+Liberty power, and 1.5 mW is added on each of the six tag-table macros and
+1.0 mW on each of the four FIFO macros, 13 mW in all.
 
 IR drop at chip level adds the drop in the chip's grid to the block's own.
 The 2% limit is the block's share when measured alone, and the chip
 integration divides the chip's budget between the chip grid and the block.
+
+12.2 Currents
+-------------
+
+The 119.1 mW of run 5's sign-off puts 170 mA on each rail, drawn as below.
+
+================  =======  =================  ==================
+load              power    current            density
+================  =======  =================  ==================
+standard cells    53.0 mW  75.7 mA            2.1 uA/um2
+tag-table macro   7.0 mW   10.0 mA each       36 uA/um2
+FIFO macro        6.0 mW   8.6 mA each        37 uA/um2
+================  =======  =================  ==================
+
+A bump carries 8.1 mA (VDD) or 9.4 mA (VSS) on average, but the south row of
+bumps also feeds the macros, and with the grid of section 12.4 single bumps
+there carry up to 23 mA (VDD) and 25 mA (VSS). VSS is the harder rail. Its
+outer bump columns lie 27 um from the west edge of the core and 36 um from
+the east edge, and the four FIFO macros in the south-east corner draw 34 mA
+beyond the last column.
+
+12.3 Drop budget
+----------------
+
+Each rail's 14 mV is shared as follows. Sheet resistances are those of the
+platform's RC rules (M8 and M9 take the 0.401 ohm a square of M7, which is
+also the sign-off's figure), and cuts are 17.2 ohm (V1 to V3), 11.8 ohm (V4,
+V5), 8.2 ohm (V6, V7) and 6.3 ohm (V8).
+
+==========================  ==================  ======  ==========================================
+part                        layers              budget  basis
+==========================  ==================  ======  ==========================================
+bump entry and spreading    M6 to M9, V6 to V8  10.0    25 mA bump, sheets of 0.74 and 0.84 ohm
+strap to rail               M5, V5              0.5     0.04 mV along M5, 0.02 mV in V5
+via stacks                  V2, V3, V4          0.5     20 ohm a stack, 6 uA at mean density
+rails                       M1, M2, V1          1.0     28 ohm/um, fed every 5.4 um
+margin                                          2.0     routing and repair after the grid
+total                                           14.0
+==========================  ==================  ======  ==========================================
+
+A macro takes its current through the M5 straps over it, the V4 cuts and its
+own M4 rails, which take the place of the strap, stack and rail parts and
+get 1.5 mV. The macro rails are 0.096 um wide (5.1 ohm/um), and the
+sign-off's solver draws each rail's current at the middle of the macro. The
+straps nearest the middle carry most of it, so each net has a strap within
+0.1 um of the middle.
+
+The straps above M5 act as two sheets, M6 and M8 carrying current east and
+west, M7 and M9 north and south. A bump carrying I into a sheet of R ohm a
+square drops about 0.16 I R ln(r/r0), which is 0.5 I R for r of 22 um (half
+the bump spacing) and r0 of 1 um (the bump and its first M8 crossing). So
+the 10 mV of the largest bump needs sheets of about 0.8 ohm a square in each
+direction. M8 and M9 are at the kit's largest width of 2.0 um and need
+1.0 um of spacing, and the feed points fix the M9 pitch at a divisor of
+43.2 um, which gives 1.22 ohm (M8) and 1.44 ohm (M9) a square. M6 and M7 at
+their widest of 0.544 um, on about half their tracks, add 1.89 and 1.99 ohm a
+square in parallel, for 0.74 ohm east and west and 0.84 ohm north and south
+(run 5's grid had 3.1 and 4.0). Below M6 the straps and rails are fed every
+2.7 um or 5.4 um and drop far less than their share at mean density. A row
+that ends at a macro's halo is fed from one side only, and a strong cell at
+its end can take the rails past their 1.0 mV.
+
+12.4 Grid
+---------
+
+The straps are listed below, each layer with a VSS and a VDD strap in every
+pitch, VSS first from the core's lower left corner.
+
+=========  =====  =====  =====  ========  =======================================
+layer      dir.   width  pitch  spacing   first VSS strap centre
+=========  =====  =====  =====  ========  =======================================
+M1, M2     H      0.018  0.54             cell rails
+M5         V      0.12   5.4    0.072     core x + 0.3
+M5 macros  V      0.12   0.675  0.072     a pair about each macro's centre line
+M6         H      0.544  2.7    0.806     core y + 0.513
+M7         V      0.544  2.7    0.806     core x + 1.0
+M8         H      1.9    5.8    1.0       y = 6.55, a pair about each bump row
+M9         V      2.0    7.2    1.2       x = 9.72
+=========  =====  =====  =====  ========  =======================================
+
+Widths, pitches and spacings are in um, and the spacing is that between the
+VSS strap and the VDD strap east or north of it. The M9 pitch keeps the feed
+straps of both nets (x = 12.92 and 31.32 plus multiples of 43.2), and eight
+M8 pitches span the 46.4 um between bump rows, so at each row a VSS and a
+VDD M8 strap both reach under the 1.6 um bump. M3 and M4 carry no straps,
+and each M5 strap meets the M2 rails of its net through a V2, V3 and V4
+stack. The M6 to M7 cuts are set at a pitch of 0.34 by 0.08 um and the M8
+to M9 cuts at 0.1 um, within the V6 and V8 spacing rules. The macro straps
+stay 0.12 um wide, because the kit's via for wider M5 straps leaves M4 pads
+96 nm high, which M4.W.3 forbids, and they keep 0.5 um from the macros' M4
+pins. The straps end at the core's edge, so the north edge's pin band, which
+lies outside the core, has no strap on M5 or M7.
+
+12.5 Measured drop
+------------------
+
+The grid was judged on a copy of run 5's final database, with its supply
+wiring rebuilt by the flow's grid script and the signal wiring left as
+routed, and with the sign-off's power and feed points. The drop at the worst
+point of each rail is split by layer below (mV), from OpenROAD's solver.
+Each branch counts its voltage times the fraction of the point's own current
+that passes through it, so the parts add up to the drop.
+
+==========================  ======  ========  ========
+part                        budget  VDD       VSS
+==========================  ======  ========  ========
+bump entry and spreading    10.0    5.06      10.39
+strap to rail               0.5     0.12      0.13
+via stacks                  0.5     0.72      0.01
+rails                       1.0     1.79      0.06
+macro straps and rails      1.5     0.00      1.61
+total                       14.0    7.69      12.20
+==========================  ======  ========  ========
+
+The VDD point is a clock buffer at the end of a row beside outbound bank 0,
+which its rails feed from one side, and the VSS point is the FIFO slice 2
+macro in the south-east corner, 31 um from the last VSS bump column. There
+M8 takes 4.1 mV, M6 2.2, M9 2.0 and M7 1.0. VSS spreading and the macro part
+exceed their shares by 0.5 mV together, which the parts below M5 make up.
+
+The worst drop of each rail compares with run 5 as follows.
+
+====================================  ==========  ==========
+figure                                VDD         VSS
+====================================  ==========  ==========
+run 5, sign-off                       10.05%      9.72%
+this grid, OpenROAD's solver          1.10%       1.74%
+this grid, sign-off IR check          1.14%       1.72%
+====================================  ==========  ==========
+
+The sign-off's check found the same two points, with 8.0 mV on VDD and
+12.0 mV on VSS, which leaves VSS the 2.0 mV margin of the budget.
+
+Global routing of run 6's tree-stage database under this grid had 2% less
+resource than under run 5's grid on M5, 34% less on M6 and 37% less on M7.
+It used 16.5% of M5, 24.6% of M6 and 3.9% of M7, with no overflow, and
+lengthened the wire by 0.7%.
 
 13 Timing budgets
 =================
