@@ -117,22 +117,28 @@ output delay.
 ================
 
 ``make handoff`` builds the views below from the routed database into
-build/handoff/.
+build/handoff/ and checks each one as section 11 describes.
 
-========  =========================  ============================================
-view      file                       contents
-========  =========================  ============================================
-GDS       navelwort_trc.gds          routed layout, macros referenced by cell
-                                     name
-LEF       navelwort_trc.lef          outline, pins, obstructions on M1 to M7,
-                                     supply pins on M8 and M9
-Liberty   navelwort_trc.ss.lib,      timing model at the slow and fast corners
+========  =============================  ==========================================
+view      file                           contents
+========  =============================  ==========================================
+GDS       navelwort_trc.gds              routed layout, macros referenced by cell
+                                         name
+LEF       navelwort_trc.lef              outline, pins, obstructions on M1 to M7,
+                                         supply pins on M8 and M9
+Liberty   navelwort_trc.ss.lib,          timing model of the port paths at SS, TT
+          navelwort_trc.tt.lib,          and FF, func mode
           navelwort_trc.ff.lib
-netlist   navelwort_trc.v            routed netlist with scan chains
-SPEF      navelwort_trc.spef         parasitics extracted from the routed layout
-SDC       navelwort_trc.func.sdc,    constraints of the func and shift modes, as
-          navelwort_trc.shift.sdc    signed off
-========  =========================  ============================================
+netlist   navelwort_trc.v,               routed netlist with scan chains, without
+          navelwort_trc.pg.v             and with supply pins
+SPEF      navelwort_trc.ss.spef,         parasitics extracted from the routed
+          navelwort_trc.tt.spef,         layout for each corner
+          navelwort_trc.ff.spef
+SDC       navelwort_trc.func.sdc,        constraints of the func and shift modes,
+          navelwort_trc.shift.sdc        as signed off
+notes     notes.rst                      the run and commit that built the views,
+                                         and their estimates
+========  =============================  ==========================================
 
 The register-file macros have LEF and Liberty views only, so the GDS
 references them by name and the chip merges their layout. Their Liberty is
@@ -214,3 +220,134 @@ The chip must provide the following:
 - apb_pclk, apb_presetn and the APB port at 100 MHz with 4 ns delays
 - test_mode and scan_en tied to 0 in functional use, and the scan ports
   connected to the chip's test access
+
+11 Hand-off view build
+======================
+
+``make handoff`` builds the views of section 6 from the flow's final
+database (6_final.odb and 6_final.gds) into build/handoff/, with a
+typical-corner model and one SPEF file for each corner as well, and
+checks each view once after building it. The table gives the files and
+what each is written from.
+
+==============================  ===========================================  =============================
+file                            written by                                   from
+==============================  ===========================================  =============================
+navelwort_trc.gds               copy                                         6_final.gds
+navelwort_trc.lef               write_abstract_lef, obstructions on M1 to    6_final.odb
+                                M7 only
+navelwort_trc.v                 write_verilog, without fill, decap and tap   6_final.odb
+                                cells
+navelwort_trc.pg.v              write_verilog -include_pwr_gnd, every cell   6_final.odb
+navelwort_trc.{ss,tt,ff}.spef   OpenRCX with the kit's rules                 6_final.odb
+navelwort_trc.{ss,tt,ff}.lib    write_timing_model, one corner a session     netlist, SPEF, func SDC
+                                                                             without set_driving_cell
+navelwort_trc.{func,shift}.sdc  constraints/func.sdc and shift.sdc with      netlist, SPEF at SS, TT
+                                each budget's reference register named       and FF
+notes.rst                       scripts/handoff_notes.py                     views, check logs
+==============================  ===========================================  =============================
+
+The kit's RCX rules hold a single model, so the three SPEF files are one
+extraction, and the corners differ only in the cells' Liberty. On run 5
+that extraction equals the flow's 6_final.spef but for its date line.
+
+The block's SDC takes the reference register of each port budget from the
+sign-off helper, which the chip does not have. The hand-off SDC names the
+register that the helper chooses on the routed block with SS, TT and FF
+loaded, so it must be read on the final netlist, and it sets the clocks
+propagated. On run 5 these are capture_slots[477]_reg for core_clk,
+trace_data[9]_reg for trace_clk and u_apb_regs.request_data[31]_reg for
+apb_pclk in the func mode.
+
+The Liberty models are written from the functional SDC without its
+set_driving_cell, because write_timing_model would count the clock port's
+driver into every arc. They hold the functional mode only and carry no
+derate, since write_timing_model leaves the derates out, so the 10% that
+sign-off adds to the register files is not in them. Their arcs include the
+block's clock insertion, so the chip times them with propagated clocks.
+With an ideal clock OpenSTA takes the model's shortest insertion for setup
+and its longest for hold (138 and 252 ps on core_clk at TT, run 5), which
+is pessimistic.
+
+11.1 Checks
+-----------
+
+Each check is a script that exits nonzero with a message on a fault or on
+an input that it cannot read. The table gives what each compares.
+
+=======  ==================================================================
+check    fails on
+=======  ==================================================================
+LEF      a LEF pin that is no port of the netlists or has no GDS label on
+         its layer and shape, a port without a pin, a direction that
+         differs, a pin off the north (M5, M7) or west (M4, M6) edge, a
+         supply pin off M8 and M9, obstructions on other layers than M1 to
+         M7, or a size other than the GDS's
+SDC      any warning or error while OpenSTA reads the SDC on the final
+         netlist, or clocks other than core_clk, trace_clk and apb_pclk
+Liberty  the worst setup or hold port slack of the model more than 3 ps
+         from flat timing, an input's more than 3 ps, or an output's more
+         than 45 ps
+=======  ==================================================================
+
+The Liberty check times every port of the block flat, with the netlist,
+the SPEF of the corner and the hand-off SDC without derates, and times the
+model in a wrapper under the same budgets, each moved by its reference
+register's clock arrival. trace_rst_n, apb_presetn and scan_out are bounded
+only by set_max_delay without a clock, which a model does not carry, and
+are left to flat timing. The worst port slacks of run 5 are given below,
+in ps.
+
+======  ===========  ============  ==========  ===========
+corner  setup, flat  setup, model  hold, flat  hold, model
+======  ===========  ============  ==========  ===========
+SS      316.9        316.9         33.1        33.1
+TT      422.3        422.3         24.7        24.7
+FF      453.6        453.6         13.8        13.8
+======  ===========  ============  ==========  ===========
+
+The inputs agree to 0.1 ps at every port. The model keeps one delay for
+the early and the late path of each output arc, and counts the port net's
+wire capacitance on the output pin as well as in its tables, so at the
+outputs it reads 4.5 to 11.8 ps pessimistic for setup and 8.9 to 39.0 ps
+optimistic for hold over the three corners (run 5). Hold at the block's
+outputs must therefore be timed flat at the chip, or given 40 ps of
+margin there. The slacks are without derates and so differ from the
+sign-off run's.
+
+Each check is seen to fail on a broken copy of its view by ``make
+handoff-fault``, as listed below for run 5.
+
+=================  ======================================  ==============================================
+target             broken copy                             failing line
+=================  ======================================  ==============================================
+handoff-lef-fault  LEF with trace_ready renamed            FAIL LEF pin trace_ready_n is no port of the
+                   trace_ready_n                           netlist
+handoff-lib-fault  TT model with trace_valid's             FAIL TT setup trace_valid: model 447.5 ps,
+                   clock-to-output arc 50 ps slower        flat 504.3 ps, -56.8 ps apart, over 45.0
+handoff-sdc-fault  func SDC naming trace_ready_n           FAIL func: Warning 366: navelwort_trc.func.sdc
+                                                           line 86, port 'trace_ready_n' not found.
+=================  ======================================  ==============================================
+
+11.2 Estimates
+--------------
+
+The figures of section 8 that rest on the register-file models are
+estimates in the hand-off views too: the timing of every path to or from a
+macro, the macros' power and the static IR drop. In run 5 no port path
+passes through a macro at any corner, so the models' port arcs do not rest
+on the register files' Liberty. notes.rst in the hand-off folder repeats
+these marks next to the views that it lists.
+
+11.3 Rebuilding
+---------------
+
+``make handoff`` rebuilds every view that is older than 6_final.gds or
+than its script, and builds the flow to 6_final.gds first when its inputs
+have changed. One view is rebuilt by naming its file, for example
+``make $PWD/build/handoff/navelwort_trc.ss.lib``. The views of another
+results folder are built without the flow by ``make handoff
+BUILD=folder HANDOFF_DB_DIR=results``, and ``make handoff-clean`` removes
+the views and the checks' work files. A whole build of run 5's views and
+checks took 24 minutes on two threads, by the sum of its step times, and
+at most 4.7 GB of memory.

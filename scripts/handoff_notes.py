@@ -1,0 +1,236 @@
+# ----------------------------------------------------------------------
+# handoff_notes.py  Notes on the hand-off views of the block
+# ----------------------------------------------------------------------
+
+import argparse
+import os
+import re
+import sys
+import textwrap
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--folder", required=True)
+parser.add_argument("--work", required=True)
+parser.add_argument("--run", required=True)
+parser.add_argument("--source", required=True)
+parser.add_argument("--tolerance", required=True)
+parser.add_argument("--output-tolerance", required=True)
+parser.add_argument("--output", required=True)
+arguments = parser.parse_args()
+
+STEM = "navelwort_trc"
+CORNERS = ("ss", "tt", "ff")
+MODES = ("func", "shift")
+
+VIEWS = [("GDS", STEM + ".gds", "gds"),
+         ("LEF", STEM + ".lef", "lef"),
+         ("netlist", STEM + ".v", "netlist"),
+         ("netlist with supplies", STEM + ".pg.v", "netlist")]
+VIEWS += [("SPEF, %s" % corner.upper(), "%s.%s.spef" % (STEM, corner), "spef" if corner == "tt" else None)
+          for corner in CORNERS]
+VIEWS += [("Liberty, %s" % corner.upper(), "%s.%s.lib" % (STEM, corner), "lib_" + corner) for corner in CORNERS]
+VIEWS += [("SDC, %s" % mode, "%s.%s.sdc" % (STEM, mode), "sdc_" + mode) for mode in MODES]
+
+CHECKS = [("LEF pins, ports and labels", ["check_lef"])]
+CHECKS += [("SDC %s read back" % mode, ["check_sdc_" + mode]) for mode in MODES]
+CHECKS += [("Liberty %s against flat" % corner.upper(),
+            ["check_lib_%s_flat" % corner, "check_lib_%s_model" % corner, "check_lib_" + corner])
+           for corner in CORNERS]
+
+
+def fail(message):
+    sys.exit("handoff_notes.py: " + message)
+
+
+def read(path):
+    try:
+        return open(path).read()
+    except OSError as error:
+        fail(str(error))
+
+
+times = {}
+for line in read(os.path.join(arguments.work, "times.txt")).splitlines():
+    match = re.match(r"^(\S+) (\d+) s$", line)
+    if not match:
+        fail("times.txt: unparsed line: %s" % line)
+    times[match.group(1)] = int(match.group(2))
+
+
+def duration(steps):
+    if steps == [None]:
+        return "copy of TT"
+    if any(step not in times for step in steps):
+        fail("no time for %s" % ", ".join(step for step in steps if step not in times))
+    seconds = sum(times[step] for step in steps)
+    return "%d min %02d s" % divmod(seconds, 60) if seconds >= 60 else "%d s" % seconds
+
+
+def size(path):
+    try:
+        count = os.path.getsize(path)
+    except OSError as error:
+        fail(str(error))
+    return "%.1f MB" % (count / 1e6) if count >= 1e5 else "%.1f kB" % (count / 1e3)
+
+
+def verdict(step):
+    lines = [line for line in read(os.path.join(arguments.work, step + ".log")).splitlines()
+             if line.startswith("PASS ") or line.startswith("FAIL ")]
+    if not lines or not lines[-1].startswith("PASS "):
+        fail("%s did not pass" % step)
+    return lines[-1]
+
+
+def table(header, rows):
+    widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(str(cell).ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
+    lines += ["  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip() for row in rows]
+    return "\n".join(lines + [rule])
+
+
+# Worst port slacks and macro port paths, from the Liberty checks' logs
+slacks = []
+differences = {}
+macro_paths = {}
+for corner in CORNERS:
+    text = read(os.path.join(arguments.work, "check_lib_%s.log" % corner))
+    found = {}
+    for kind, flat, model in re.findall(r"^worst port (\w+) at \w+: flat (\S+) ps \(\S+\), model (\S+) ps", text, re.M):
+        found[kind] = (flat, model)
+    if set(found) != {"setup", "hold"}:
+        fail("check_lib_%s.log has no worst port slacks" % corner)
+    slacks.append((corner.upper(), found["setup"][0], found["setup"][1], found["hold"][0], found["hold"][1]))
+    for direction, kind, low, high in re.findall(r"^difference (\w+) (\w+) at \w+: model less flat (\S+) to (\S+) ps", text, re.M):
+        differences.setdefault((direction, kind), []).extend([float(low), float(high)])
+    for kind, count in re.findall(r"^macro_paths (\w+) (\d+)$", read(os.path.join(arguments.work, "flat.%s.txt" % corner)), re.M):
+        macro_paths.setdefault(kind, []).append(int(count))
+if set(macro_paths) != {"setup", "hold"}:
+    fail("the flat tables do not count the port paths through a register file")
+through_macros = max(macro_paths["setup"] + macro_paths["hold"])
+
+if set(differences) != {(direction, kind) for direction in ("input", "output") for kind in ("setup", "hold")}:
+    fail("the Liberty checks' logs give no spread of the port slacks")
+spread_rows = [(direction, kind, "%+.1f to %+.1f" % (min(values) + 0.0, max(values) + 0.0))
+               for (direction, kind), values in sorted(differences.items())]
+
+view_rows = [(view, name, size(os.path.join(arguments.folder, name)), duration([step]))
+             for view, name, step in VIEWS]
+check_rows = [(check, verdict(steps[-1])[5:], duration(steps)) for check, steps in CHECKS]
+
+if through_macros:
+    macro_sentence = ("In the flat timing of %s, %d port paths pass through a register file, and their"
+                      " arcs in the Liberty models are estimates too." % (arguments.run, through_macros))
+else:
+    macro_sentence = ("In the flat timing of %s no port path passes through a register file, so the"
+                      " Liberty models' port arcs do not rest on the macros' models." % arguments.run)
+
+text = """.. ----------------------------------------------------------------------
+.. notes.rst  Hand-off views of navelwort_trc
+.. ----------------------------------------------------------------------
+
+.. Written by scripts/handoff_notes.py
+
+============================
+Navelwort-TRC hand-off views
+============================
+
+1 Views
+=======
+
+The views of the routed block ``navelwort_trc`` were built by ``make
+handoff`` from %(run)s (%(source)s). The table gives each file, its size
+and the wall time of its build.
+
+%(views)s
+
+The GDS is the flow's own 6_final.gds. The LEF is OpenROAD's abstract,
+with obstructions on M1 to M7 and the VDD and VSS pins on the M8 and M9
+straps. The netlist with supplies keeps the fill, decap and tap cells for
+LVS, and the plain netlist leaves them out. The kit's RCX rules hold a
+single model, so the three SPEF files are one OpenRCX extraction, and the
+corners differ only in the cells' Liberty. Each Liberty model was written
+in a session of its own corner, with that SPEF and the functional SDC
+without its driving cell. The SDC files are the block's constraints of
+the func and shift modes, with the reference register of each port budget
+named in place of the sign-off helper that chooses it.
+
+2 Checks
+========
+
+Each view was checked once after it was built, as the table shows.
+
+%(checks)s
+
+The LEF check compares the LEF's pins with the ports of both netlists
+and with the GDS's pin labels, and each pin's layer with its edge (M5 or
+M7 north, M4 or M6 west). The SDC check reads each file into OpenSTA on
+the final netlist and fails on any warning. The Liberty check times every
+port of the block flat, with its netlist and SPEF, and through the model
+in a wrapper under the same port budgets, without derates, and fails where
+the worst port slacks, or an input's setup or hold slack, differ by more
+than %(tolerance)s ps, or an output's by more than %(output_tolerance)s ps. The worst port
+slacks are given below, in ps.
+
+%(slacks)s
+
+The model's slack less the flat slack lay in the ranges below, in ps,
+over the three corners.
+
+%(spread)s
+
+The model keeps one delay for the early and the late path of each output
+arc, and counts the port net's wire capacitance on the output pin as well
+as in its tables. Its hold slack at the outputs is therefore optimistic by
+up to the largest output hold figure above, so hold at the block's outputs
+must be timed flat or given that margin at the chip.
+
+trace_rst_n, apb_presetn and scan_out are bounded by set_max_delay
+without a clock, which a timing model does not carry, so flat timing alone
+covers them. No Liberty model of the shift mode was built.
+
+3 Estimates
+===========
+
+The ten register-file macros are the platform's fakeregfile models, which
+have a typical Liberty view only and no layout. Every figure that rests
+on them is an estimate:
+
+- the timing of every path to or from a macro, in these views and in any
+  timing of the netlist with its SPEF
+- the power of the macros, and the block's power that includes them
+- the static IR drop, which takes the macros' power from the integration
+  notes, section 8
+
+%(macro)s The Liberty models carry no derate, so the 10%% that sign-off
+adds to the macros' delays and checks is not in them.
+
+4 Rebuilding
+============
+
+Every view is rebuilt from the flow's final database by ``make handoff``,
+which builds the flow to 6_final.gds first when its inputs have changed.
+A view or check alone is rebuilt by naming its file, for example ``make
+$PWD/build/handoff/navelwort_trc.ss.lib``. Views of another results folder
+are built, without the flow, by ``make handoff BUILD=folder
+HANDOFF_DB_DIR=results``. ``make handoff-fault`` shows each check failing
+on a broken copy of its view.
+""" % {"run": arguments.run, "source": arguments.source, "tolerance": arguments.tolerance,
+       "output_tolerance": arguments.output_tolerance,
+       "spread": table(("ports", "check", "model less flat"), spread_rows),
+       "views": table(("view", "file", "size", "build time"), view_rows),
+       "checks": table(("check", "result", "time"), check_rows),
+       "slacks": table(("corner", "setup, flat", "setup, model", "hold, flat", "hold, model"), slacks),
+       "macro": macro_sentence}
+
+# Paragraphs with figures filled in are wrapped again, tables are not
+blocks = []
+for block in text.split("\n\n"):
+    if block.startswith("=") or block.startswith("..") or block.startswith("- ") or "\n=" in block:
+        blocks.append(block)
+    else:
+        blocks.append(textwrap.fill(" ".join(block.split()), 74))
+
+with open(arguments.output, "w") as output:
+    output.write("\n\n".join(blocks).rstrip("\n") + "\n")
