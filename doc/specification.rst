@@ -674,8 +674,11 @@ per corner, and fails on any miss.
 =======
 
 The block has 16 scan chains, and the longest is at most 10% longer than the
-shortest. With about 12,800 flops a chain holds about 800, so chains may
-differ by about 80 flops.
+shortest. With about 19,400 scan flops a chain holds about 1,210, so chains
+may differ by about 120 flops.
+
+11.1 Stitching
+--------------
 
 The flow swaps each flop for an SDFH scan flop and stitches the chains by
 location with a script of the project, because the stock scan insertion adds
@@ -684,7 +687,100 @@ the change. The SDFH cells have only a QN output, so each chain is stitched
 from QN to the next SI and the data is inverted at each flop. The scan
 shift simulation and the test patterns take each chain's inversion parity
 into account. Clock gates take scan_en on their test enable. The reset
-synchronizer flops are not in the chains.
+synchronizer flops are not in the chains. A clock-domain synchronizer's
+second stage always follows its first stage, so that no chain ends on a
+first stage.
+
+11.2 Order by clock arrival
+---------------------------
+
+The chains are stitched after global placement, before the clock tree
+exists, so a step from one flop to the next often runs to a flop that is
+clocked later and then needs hold buffers on its scan input. Once the tree
+is built, and before its hold repair, the flow orders each chain again. A
+chain keeps its flops and its lockup latches, and the flops on either side
+of each latch stay where they were stitched, so its length and its domain
+crossings do not change.
+
+Within each run of one domain the flops are grouped by leaf clock net, and
+the groups are ordered so that no step reaches a later clock. The skew of a
+step is the capture flop's late clock arrival less the launch flop's early
+arrival, with the 5% clock derates of section 13 counted only below the two
+flops' common tree net, because the timer removes the pessimism above it.
+Each ps of skew above zero is charged as 2 um of scan wire, and the order of
+least wire and charge is kept. Inside a leaf group, where nine groups in ten
+spread their clock arrivals over less than 1 ps, the flops follow by
+distance. Before the tree the leaf groups are not known, and a step within
+one leaf group needed a hold buffer in 30 of 4,817 cases on the tree stage
+of the run 6 scratch build, against 6,598 of 14,536 steps between groups.
+
+The chain list gives the chain, position, cell, clock and instance of every
+flop and latch. It is written at stitching and again after the reorder, and
+the scan shift simulation reads it with a database of the same stage. The
+simulation sees only each chain's length and parity, so a trace of the
+chains in the database checks the list cell by cell (``make scan-trace``).
+
+11.3 Hold buffers
+-----------------
+
+Hold is repaired twice before routing: at the tree stage under the
+functional constraints, which also time every scan input, and in the shift
+step under the shift constraints, which also time the scan input ports and
+the crossings whose hold the functional constraints cut. The shift step then
+delays the path from each scan input port until it holds 20 ps more than
+the hold margin, because routing took 17.9 ps of the margin at scan_in[5]
+(run 5).
+
+The hold buffers of a database are counted by the mode and the path class
+that they serve, at FF with the database's parasitics (``make hold-budget``).
+A run of hold buffers serves the endpoint of the worst hold path through its
+first buffer. A scan input (the SI of a flop or the D of a lockup latch)
+serves shift. Any other endpoint serves the functional mode, or shift where
+only the shift constraints time the path, and a path that starts at an input
+port is counted as a port path. Run 5's final database, timed with the
+sign-off run's FF parasitics, gave the budget below, with 5.13% of the cell
+area in hold buffers against the 8% limit.
+
+===========================  =====  ======  =======  ========  ===========
+path class                   mode   runs    buffers  area um2  of cell area
+===========================  =====  ======  =======  ========  ===========
+scan inputs                  shift  6,956   9,895    721.3     3.77%
+register data pins           shift  50      306      22.3      0.12%
+macro inputs                 func   541     1,249    91.1      0.48%
+paths from input ports       func   932     1,265    92.2      0.48%
+register data pins           func   381     753      54.9      0.29%
+all                                 8,860   13,468   981.8     5.13%
+===========================  =====  ======  =======  ========  ===========
+
+Three quarters of run 5's hold buffers thus served shift, nearly all of
+them on scan inputs.
+
+The reorder was tried on the placed database of the run 6 scratch build,
+through the tree stage and the shift step, against the same stages of that
+build without it. The tree was the same in both, and the figures below are
+placement estimates at FF.
+
+============================================  ==============  ==============
+figure                                        without order   with order
+============================================  ==============  ==============
+scan inputs under the 15 ps margin before     6,200           823
+repair, both corners
+hold buffers of the tree stage                11,929          4,810
+of them on scan inputs                        8,846           875
+hold left after the tree stage's repair       -21.7 ps        none
+hold buffers of the shift step                1,052           773
+hold buffers in all                           12,981          5,583
+hold-buffer area, of cell area                4.89%           2.16%
+scan wire, cell to cell                       104,176 um      48,677 um
+chain lengths                                 1,210 to 1,211  1,210 to 1,211
+worst shift hold at a scan input              14.5 ps         15.0 ps
+worst shift hold from a scan input port       26.6 ps         39.2 ps
+============================================  ==============  ==============
+
+The shift step's 773 cells include the 14 delay cells at the scan input
+ports. The buffers that serve functional paths rose from 3,494 to 4,354,
+490 of them on paths from input ports, which the order does not touch. The
+cause was not found, and the trial was not routed.
 
 12 Power grid and IR drop
 =========================

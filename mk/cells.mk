@@ -63,3 +63,38 @@ unit-cells:
 	  LOG_DIR=$(abspath $(UNIT_WORK))/logs REPORTS_DIR=$(abspath $(UNIT_WORK))/reports \
 	  OBJECTS_DIR=$(abspath $(UNIT_WORK))/objects SYNTH_SCRIPT=$(CURDIR)/scripts/unit_cells.tcl do-yosys
 	cat $(UNIT_WORK)/reports/unit_cells.txt
+
+# ----------------------------------------------------------------------
+# Hold budget
+# ----------------------------------------------------------------------
+
+# Hold buffers by mode and path class at FF. The functional and shift SDCs
+# cannot share a session, so the budget runs in two. HOLD_RUN names the
+# run in the report.
+HOLD_WORK     := $(BUILD)/checks/hold
+HOLD_RUN      ?=
+HOLD_DB       ?= $(FLOW_RESULTS)/6_final.odb
+HOLD_SPEF     ?= $(FLOW_RESULTS)/6_final.spef
+HOLD_FAULT_DB ?= $(FLOW_RESULTS)/3_place.odb
+
+# $(call hold_pass,pass,database,parasitics or nothing,report)
+hold_pass = $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/hold_budget.tcl RUN_LOG_NAME_STEM=hold_budget_$(1) \
+  HOLD_PASS=$(1) HOLD_RUN='$(HOLD_RUN)' HOLD_DB=$(abspath $(2)) HOLD_SPEF=$(if $(3),$(abspath $(3))) \
+  SHIFT_SDC=$(CURDIR)/constraints/shift.sdc HOLD_REPORT=$(abspath $(4))
+
+.PHONY: hold-budget hold-budget-fault
+
+hold-budget:
+	@mkdir -p $(HOLD_WORK)
+	@for pass in func shift; do \
+	  $(call hold_pass,$$pass,$(HOLD_DB),$(HOLD_SPEF),$(HOLD_WORK)/hold_budget.txt) > $(HOLD_WORK)/hold_budget_$$pass.log 2>&1 \
+	    || { tail -n 3 $(HOLD_WORK)/hold_budget.txt; exit 1; }; \
+	done
+	@cat $(HOLD_WORK)/hold_budget.txt
+
+# The budget must fail on a database without hold buffers
+hold-budget-fault:
+	@mkdir -p $(HOLD_WORK)/fault
+	@if $(call hold_pass,func,$(HOLD_FAULT_DB),,$(HOLD_WORK)/fault/hold_budget.txt) > $(HOLD_WORK)/fault/hold_budget.log 2>&1; then \
+	  echo "hold-budget-fault: a block without hold buffers passed"; exit 1; fi
+	@grep 'HOLD BUDGET FAIL: no hold buffers' $(HOLD_WORK)/fault/hold_budget.txt

@@ -65,7 +65,9 @@ xcheck-fault:
 
 # The latest placed database holds the chains, which are stitched after
 # global placement
-SCAN_DB         ?= $(lastword $(wildcard $(addprefix $(CHECK_RESULTS)/,3_3_place_gp.odb 3_place.odb 4_cts.odb 5_route.odb 6_final.odb)))
+# The chains are stitched after global placement and reordered at the tree
+# stage, and the chain list is that of the latest stage
+SCAN_DB         ?= $(lastword $(wildcard $(addprefix $(CHECK_RESULTS)/,3_3_place_gp.odb 3_place.odb 4_1_cts.odb 4_cts.odb 5_route.odb 6_final.odb)))
 SCAN_CHAIN_LIST ?= $(BUILD)/flow/scan_chains.txt
 SCAN_WORK       := $(CHECK_WORK)/scan
 SCAN_STITCHED   ?= $(SCAN_WORK)/navelwort_trc_stitched.v
@@ -93,3 +95,25 @@ scan-sim-fault: $(CHECK_CELLS)
 	@if tests/scan/run_scan.sh broken $(SCAN_FAULT) $(SCAN_CHAIN_LIST) $(CHECK_CELLS) $(CHECK_MACROS) $(SCAN_FAULT)/broken.v; then \
 	  echo "scan-sim-fault: a chain with a bypassed flop passed"; exit 1; fi
 	@grep 'SCAN FAIL chain  7 shifts as' $(SCAN_FAULT)/broken.log
+
+.PHONY: scan-trace scan-trace-fault
+
+# The chain list must name every chain's cells in the order that the
+# database stitches them, which the shift simulation cannot tell
+scan-trace:
+	@test -n "$(SCAN_DB)" || { echo "scan-trace: no placed database in $(CHECK_RESULTS)"; exit 1; }
+	@mkdir -p $(SCAN_WORK)
+	@SCAN_DB=$(abspath $(SCAN_DB)) SCAN_CHAIN_LIST=$(abspath $(SCAN_CHAIN_LIST)) \
+	  openroad -no_init -no_splash -threads 2 -exit tests/scan/trace_chains.tcl > $(SCAN_WORK)/trace.log 2>&1; \
+	  status=$$?; grep '^TRACE' $(SCAN_WORK)/trace.log || tail -n 20 $(SCAN_WORK)/trace.log; exit $$status
+
+# The trace must fail on a list with the first two flops swapped
+scan-trace-fault:
+	@test -n "$(SCAN_DB)" || { echo "scan-trace-fault: no placed database in $(CHECK_RESULTS)"; exit 1; }
+	@mkdir -p $(SCAN_FAULT)
+	@awk '/^#/ { print; next } ++n == 1 { first = $$0; next } n == 2 { print; print first; next } { print }' \
+	  $(SCAN_CHAIN_LIST) > $(SCAN_FAULT)/swapped.txt
+	@if SCAN_DB=$(abspath $(SCAN_DB)) SCAN_CHAIN_LIST=$(abspath $(SCAN_FAULT))/swapped.txt \
+	  openroad -no_init -no_splash -threads 2 -exit tests/scan/trace_chains.tcl > $(SCAN_FAULT)/trace.log 2>&1; then \
+	  echo "scan-trace-fault: a list with two flops swapped passed"; exit 1; fi
+	@grep 'TRACE FAIL chain 0 cell 0 ' $(SCAN_FAULT)/trace.log

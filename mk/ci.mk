@@ -19,7 +19,7 @@ ci: model-test ci-signoff ci-place early check-floorplan
 # The block is built to GDS first. The sign-off run and the own checks
 # then run side by side, and a failure of one is listed without stopping
 # the others.
-OWN_CHECKS    := check-floorplan scan-sim xcheck clock-report check-cells
+OWN_CHECKS    := check-floorplan scan-sim scan-trace xcheck clock-report check-cells hold-budget
 SIGNOFF_FLAGS ?=
 
 signoff: final

@@ -6,8 +6,9 @@
 set hold_limit 8.0
 set slvt_limit 28.0
 
-# repair_timing -hold names its buffers hold1, hold2 and so on
-set hold_name {^hold[0-9]+$}
+# repair_timing -hold names its buffers hold1, hold2 and so on, and the
+# shift step's delay cells on the scan inputs are scan_in_N_hold_K
+set hold_name {^(hold[0-9]+|scan_in_[0-9]+_hold_[0-9]+)$}
 set slvt_name {_ASAP7_75t_SL$}
 
 set lines    {}
