@@ -575,14 +575,31 @@ the edge to the capture band's routes and the M5 power straps.
 10 Clock trees and scheduled groups
 ===================================
 
+10.1 Trees
+----------
+
 Each clock has its own tree, built on M5 and M6 with the clock wire model of
-M5. The insertion delay is the mean latency from the clock port to the
-registers outside the scheduled groups. It is at most 350 ps on core_clk and
-trace_clk at the slow corner, and the skew among those registers is at most
-80 ps. The clock tree tool puts macro clock pins on a tree of their own by
-default. They are moved onto the register tree instead, so that the FIFO
-macros are balanced with the registers around them. Each FIFO clock pin
-takes the nearest leaf of its clock that no other macro pin has taken.
+M5. The insertion delay of a clock is the mean latency from its port to the
+registers outside the scheduled groups and to the FIFO macro clock pins that
+it drives. It is at most 350 ps on core_clk and trace_clk at the slow corner,
+and the skew among the same sinks is at most 80 ps.
+
+The clock tree tool puts macro clock pins on a tree of their own by default,
+so they leave the clock nets before the tree is built and join it afterwards.
+Each FIFO macro clock pin gets a subtree of its own, built as a scheduled
+group with an offset of zero from its clock's insertion delay. In run 5 these
+pins hung on the nearest free leaf, and the four read clock pins arrived 37
+to 53 ps after the trace_clk insertion delay.
+
+Nearly every leaf of the tree holds at most 16 registers, but the gated
+trees of the coder queue end in leaves of up to 21. One of them, routed as a
+chain from a buffer at its edge, reached 64.6 ps of clock slew at TT in run 5
+against the limit of 60 ps. Every leaf of more than 16 registers is
+therefore split across its longer side into two halves, each with its own
+buffer at its centroid.
+
+10.2 Scheduled groups
+---------------------
 
 The tag tracker has four scheduled groups. Each is clocked at a planned
 offset from the nominal latency, with a written reason.
@@ -612,18 +629,38 @@ read path (section 13.2). The offsets follow these rules:
 - A late group's latency is reported beside the insertion delay and is not
   part of it.
 
-Each group is built bank by bank, ahead of timing repair. A bank's read
-and forward registers get a subtree of two stages, a BUFx12 root at their
-centroid and a BUFx4 for each set of registers that shared one leaf of the
-tree. A macro's two clock pins hang on a BUFx4 root alone. The root's input
-takes the ungated core_clk tree net whose driver arrival, plus the
-subtree's stage and 0.3 ps/um for the wire to the root, comes nearest the
-target, with a penalty of 0.1 ps/um for distance, within 200 um and with
-at most four roots a net. Each of eight rounds measures every subtree and
-moves a root that is more than 5 ps off to a net that it has not tried.
-Each root then returns to the best net that it tried, and a subtree still
-early by more than 8 ps gets BUFx2 delay cells ahead of its root. Leaf
-buffers that lose every sink are removed.
+10.3 Group builder
+------------------
+
+Each group is built bank by bank, ahead of timing repair. A subtree starts at
+a feed, a BUFx12 at the driver of its source net, which drives the long wire
+to a BUFx12 root. A bank's read and forward registers hang on BUFx4 buffers
+below their root, one for each set of them that shared a leaf of the tree. A
+macro's two clock pins hang on the root itself, since each takes 25 fF. The
+feed keeps the wire off the tree above it. In run 5 the roots hung on the
+upper tree nets directly, and their wires made the registers below those nets
+about 30 ps later than the rest, which set most of the skew.
+
+The source is an ungated net of the clock's tree within 200 um of the root,
+with at most six feeds a net. The predicted latency of a subtree is the
+driver arrival of the net, the feed and wire delay, and the subtree's own
+stage after its root as last measured. The feed and wire delay is fitted on
+every round as a fixed part and a part per um. The builder takes the net of
+least cost, which is the predicted miss, counted three times if late, plus
+0.1 ps/um of distance. Each of eight rounds measures every subtree and moves
+one that is more than 5 ps off to a net that it has not tried. Each subtree
+then returns to the best net that it tried, and one still early by more than
+8 ps gets BUFx2 delay cells between feed and root (13 to 17 ps each at SS),
+as long as the next cell brings it nearer and leaves it at most 8 ps late.
+Leaf buffers that lose every sink are removed.
+
+The builder reads latency as the clock report does: at the slow corner,
+without the OCV derates, against the nominal latency of the same round and
+from the same sinks. The tree's buffers, clock gates, dummy loads and nets
+are held while the tree stage repairs timing after the groups are built.
+
+10.4 Plan
+---------
 
 The offsets are planned from placed timing of the read path, the write path
 and macro input hold, taken with ideal clocks on the placed database of run
@@ -642,33 +679,42 @@ macro input hold at FF                 -0.5 ps   -0.1 ps
 
 The plan below gives each offset at SS, which is the target that the
 builder works to, and at TT and FF, which follow from the SS target by the
-ratio that each group's own chain showed between the corners on the tree
-stage of run 3.
+ratio that each group's own chain showed between the corners. The ratios
+were measured with placement estimates on a trial tree stage of the builder
+above, on the placed database of the trial build in the record of run 5,
+section 7.
 
 ================  =======  =======  =======  ==============================================
 group             SS       TT       FF       reason
 ================  =======  =======  =======  ==============================================
-outbound macros   -70 ps   -54.9    -47.6    macro input hold at FF sat at zero before any
-                                             margin, and 48 ps at FF covers the 15 ps hold
+outbound macros   -70 ps   -54.1    -46.2    macro input hold at FF sat at zero before any
+                                             margin, and 46 ps at FF covers the 15 ps hold
                                              margin with about 30 ps left for skew, which
                                              saves hold buffers at about 80 inputs a macro.
                                              With the loop group, the write path keeps
                                              167 ps of its 207 and other logic into the
                                              macro 131 of its 201.
-inbound macros    -70 ps   -57.3    -52.1    as for the outbound macros. The write path
-                                             keeps 225 ps of its 265 and other logic into
-                                             the macro 160 of its 230.
-outbound loop     -30 ps   -21.2    -16.5    returns 30 ps to the write path from the read
+inbound macros    -70 ps   -52.5    -43.4    as for the outbound macros, with 43 ps at FF.
+                                             The write path keeps 225 ps of its 265 and
+                                             other logic into the macro 160 of its 230.
+outbound loop     -30 ps   -22.4    -19.1    returns 30 ps to the write path from the read
                                              path, which keeps 475 ps after both offsets.
-inbound loop      -30 ps   -19.6    -14.7    as for the outbound loop. The inbound read path
+inbound loop      -30 ps   -20.4    -15.9    as for the outbound loop. The inbound read path
                                              keeps 292 ps and other logic into the read
                                              registers 133 ps.
 ================  =======  =======  =======  ==============================================
 
+10.5 Clock report
+-----------------
+
 The clock report (``make clock-report``) reads the routed block with its
 extracted parasitics, one corner a session and without the OCV derates. It
 gives insertion delay, skew and each group's planned and achieved offset
-per corner, and fails on any miss.
+per corner, and fails on any miss. From the three corners' reports it then
+writes a generated table of the group offsets, with the nominal latency, the
+plan, the achieved offset and its difference at each corner, the path class
+that sets each offset and the slack that it buys, beside the insertion delay
+and skew of both clocks.
 
 11 Scan
 =======

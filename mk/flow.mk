@@ -179,7 +179,11 @@ clock-report: $(FLOW_RESULTS)/6_final.gds
 	    CLOCK_CORNER=$$corner CLOCK_DB=$(FLOW_RESULTS)/6_final.odb CLOCK_SPEF=$(FLOW_RESULTS)/6_final.spef \
 	    CLOCK_MEASURE=0 CLOCK_REPORT=$(CLOCK_WORK)/clock_report_$$corner.txt > /dev/null || failed=1; \
 	  cat $(CLOCK_WORK)/clock_report_$$corner.txt; \
-	done; exit $$failed
+	done; \
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_table \
+	  CLOCK_TABLE=$(CLOCK_WORK)/clock_groups.rst \
+	  CLOCK_TABLE_REPORTS="$(foreach corner,$(CLOCK_CORNERS),$(CLOCK_WORK)/clock_report_$(corner).txt)" > /dev/null || failed=1; \
+	exit $$failed
 
 # The report must fail a group on a plan that is 20 ps off at every
 # corner, where the group passes on the real plan

@@ -2,11 +2,6 @@
 # clock_report.tcl  Insertion delay, skew and group offsets, one corner
 # ----------------------------------------------------------------------
 
-# One corner a session, so that no delay of another corner leaks in.
-# Latencies are read without the OCV derates.
-set corner  $::env(CLOCK_CORNER)
-set results $::env(RESULTS_DIR)
-
 source [file join [file dirname [info script]] .. flow clock_plan.tcl]
 if {[info exists ::env(CLOCK_PLAN)] && $::env(CLOCK_PLAN) ne ""} {
   source $::env(CLOCK_PLAN)
@@ -14,10 +9,188 @@ if {[info exists ::env(CLOCK_PLAN)] && $::env(CLOCK_PLAN) ne ""} {
   source [file join [file dirname [info script]] clock_offsets.tcl]
 }
 
+set corners {SS TT FF}
+
+# ----------------------------------------------------------------------
+# Offset table from the reports of every corner
+# ----------------------------------------------------------------------
+
+# The table is written in a session of its own from the three corners'
+# reports, which must all come from one database and its parasitics.
+proc read_report {path} {
+  if {![file exists $path]} {
+    error "clock_report.tcl: no clock report $path"
+  }
+  set text [open $path]
+  set lines [split [read $text] "\n"]
+  close $text
+  set figures [dict create clocks {} groups {}]
+  set section ""
+  foreach line $lines {
+    if {$line eq ""} continue
+    set fields [regexp -all -inline {\S+} $line]
+    switch -- [lindex $fields 0] {
+      corner     { dict set figures corner [lindex $fields 1] }
+      database   { dict set figures database [lindex $fields 1] }
+      parasitics { dict set figures parasitics [lindex $fields 1] }
+      clock      { set section clocks }
+      group      { set section groups }
+      default {
+        if {$section eq "clocks" && [llength $fields] == 7} {
+          lassign $fields name sinks insertion min max skew result
+          dict set figures clocks $name [dict create sinks $sinks insertion $insertion skew $skew result $result]
+        } elseif {$section eq "groups" && [llength $fields] == 8} {
+          lassign $fields name sinks latency offset plan error spread result
+          dict set figures groups $name [dict create latency $latency offset $offset plan $plan error $error result $result]
+        } else {
+          error "clock_report.tcl: unparsed line in $path: $line"
+        }
+      }
+    }
+  }
+  foreach key {corner database parasitics} {
+    if {![dict exists $figures $key]} {
+      error "clock_report.tcl: $path has no $key line"
+    }
+  }
+  return $figures
+}
+
+proc rst_table {columns rows} {
+  set widths [lmap column $columns {string length $column}]
+  foreach row $rows {
+    set widths [lmap width $widths cell $row {expr {max($width, [string length $cell])}}]
+  }
+  set rule [join [lmap width $widths {string repeat = $width}] "  "]
+  set lines [list $rule [string trimright [join [lmap width $widths column $columns {format "%-*s" $width $column}] "  "]] $rule]
+  foreach row $rows {
+    lappend lines [string trimright [join [lmap width $widths cell $row {format "%-*s" $width $cell}] "  "]]
+  }
+  lappend lines $rule
+  return [join $lines "\n"]
+}
+
+proc paragraph {text} {
+  set lines {}
+  set line ""
+  foreach word [regexp -all -inline {\S+} $text] {
+    if {$line ne "" && [string length "$line $word"] > 78} {
+      lappend lines $line
+      set line $word
+    } elseif {$line eq ""} {
+      set line $word
+    } else {
+      append line " $word"
+    }
+  }
+  lappend lines $line
+  return [join $lines "\n"]
+}
+
+if {[info exists ::env(CLOCK_TABLE)] && $::env(CLOCK_TABLE) ne ""} {
+  set reports {}
+  foreach path $::env(CLOCK_TABLE_REPORTS) {
+    set figures [read_report $path]
+    dict set reports [dict get $figures corner] $figures
+  }
+  foreach corner $corners {
+    if {![dict exists $reports $corner]} {
+      error "clock_report.tcl: no report of corner $corner among $::env(CLOCK_TABLE_REPORTS)"
+    }
+    foreach key {database parasitics} {
+      if {[dict get $reports $corner $key] ne [dict get $reports SS $key]} {
+        error "clock_report.tcl: the $corner report reads another $key than the SS report"
+      }
+    }
+    foreach group [dict keys $::clock_groups] {
+      if {![dict exists $reports $corner groups $group]} {
+        error "clock_report.tcl: the $corner report has no line for $group"
+      }
+    }
+  }
+
+  set script [file normalize [info script]]
+  set commit "not in a git checkout"
+  if {![catch {exec git -C [file dirname $script] rev-parse --short HEAD} head]} {
+    set commit "commit $head"
+    if {![catch {exec git -C [file dirname $script] status --porcelain -- $script [file join [file dirname $script] clock_offsets.tcl] \
+        [file join [file dirname $script] .. flow clock_plan.tcl]} changes] && $changes ne ""} {
+      append commit ", with uncommitted changes to the clock scripts"
+    }
+  }
+
+  set clock_rows {}
+  foreach port {core_clk trace_clk} {
+    foreach corner $corners {
+      set figures [dict get $reports $corner clocks $port]
+      lappend clock_rows [list $port $corner [dict get $figures sinks] [dict get $figures insertion] \
+        [dict get $figures skew] [dict get $figures result]]
+    }
+  }
+
+  set group_rows {}
+  foreach group [dict keys $::clock_groups] {
+    foreach corner $corners {
+      set figures [dict get $reports $corner groups $group]
+      lappend group_rows [list $group $corner [dict get $reports $corner clocks core_clk insertion] \
+        [dict get $figures plan] [dict get $figures offset] [dict get $figures error] [dict get $figures result]]
+    }
+  }
+
+  set reason_rows {}
+  dict for {group spec} $::clock_groups {
+    set corner [dict get $spec corner]
+    set offset [dict get $reports $corner groups $group offset]
+    set bought [format "%.1f ps at %s" [expr {-$offset}] $corner]
+    if {$offset > 0} {
+      set bought [format "none, %.1f ps late at %s" $offset $corner]
+    }
+    lappend reason_rows [list $group [dict get $spec sets] $bought [dict get $spec costs]]
+  }
+
+  set database [dict get $reports SS database]
+  set source "the parasitics of [dict get $reports SS parasitics]"
+  if {[dict get $reports SS parasitics] eq "placement"} {
+    set source "placement estimates"
+  }
+  set name [file tail $::env(CLOCK_TABLE)]
+  set rule ".. [string repeat - 70]"
+  set title "Clock group offsets of [file tail $database]"
+  set text [join [list $rule ".. $name  Clock group offsets, generated" $rule "" \
+    [string repeat = [string length $title]] $title [string repeat = [string length $title]] "" \
+    [paragraph "Written by scripts/clock_report.tcl ($commit) from $database with $source,\
+ one corner a session and without the OCV derates. It is generated, and is written\
+ again by the next clock report."] "" \
+    "1 Insertion delay and skew" "==========================" "" \
+    [paragraph "Insertion delay is the mean latency of the registers and FIFO macro clock\
+ pins outside the scheduled groups, and skew is the spread of the same latencies, in\
+ ps. Both are limited at SS, to 350 ps and 80 ps."] "" \
+    [rst_table {clock corner sinks insertion skew result} $clock_rows] "" \
+    "2 Group offsets" "===============" "" \
+    [paragraph "Each group's offset is its mean clock latency less the nominal latency of\
+ core_clk at the same corner, in ps. The plan comes from scripts/clock_offsets.tcl,\
+ and each offset must lie within 15 ps of it."] "" \
+    [rst_table {group corner nominal plan achieved difference result} $group_rows] "" \
+    "3 Reasons" "=========" "" \
+    [paragraph "The table below names the path class that sets each offset and the slack\
+ that the achieved offset buys it at the corner where it binds. The path class that\
+ pays gives up the group's offset at every corner."] "" \
+    [rst_table {group "set by" "slack bought" "paid by"} $reason_rows] ""] "\n"]
+  set output [open $::env(CLOCK_TABLE) w]
+  puts -nonewline $output $text
+  close $output
+  puts $text
+  puts "CLOCK TABLE written to $::env(CLOCK_TABLE)"
+  exit 0
+}
+
 # ----------------------------------------------------------------------
 # Design and parasitics
 # ----------------------------------------------------------------------
 
+# One corner a session, so that no delay of another corner leaks in.
+# Latencies are read without the OCV derates.
+set corner $::env(CLOCK_CORNER)
 set libraries [dict create SS $::env(WC_NLDM_LIB_FILES) TT $::env(TC_NLDM_LIB_FILES) FF $::env(BC_NLDM_LIB_FILES)]
 if {![dict exists $libraries $corner]} {
   error "clock_report.tcl: unknown corner '$corner'"
@@ -35,63 +208,26 @@ set_timing_derate -late  1.0
 
 if {$::env(CLOCK_SPEF) ne ""} {
   read_spef $::env(CLOCK_SPEF)
+  set parasitics [file normalize $::env(CLOCK_SPEF)]
 } else {
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
+  set parasitics placement
 }
 
 # ----------------------------------------------------------------------
 # Latency of every clock sink
 # ----------------------------------------------------------------------
 
-proc sta_pin {iterm} {
-  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  set pin [sta::find_pin $name]
-  if {$pin eq "NULL" || $pin eq ""} {
-    set pin [sta::find_pin [string map {\\ {}} $name]]
-  }
-  if {$pin eq "NULL" || $pin eq ""} {
-    error "clock_report.tcl: no timing pin for $name"
-  }
-  return $pin
-}
-
-proc latency {iterm} {
-  set value [get_property [sta_pin $iterm] arrival_max_rise]
-  if {![string is double -strict $value]} {
-    error "clock_report.tcl: no clock arrival at [[$iterm getInst] getName]"
-  }
-  return $value
-}
-
 proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
 set members [clock_group_members]
-set grouped {}
-dict for {group iterms} $members {
-  foreach iterm $iterms {
-    dict set grouped $iterm $group
-  }
-}
-
-# Register clock pins and macro clock pins, by the clock port that
-# reaches them
-set outside [dict create core_clk {} trace_clk {}]
+set outside {}
 foreach port {core_clk trace_clk} {
-  foreach pin [all_registers -clock $port -clock_pins] {
-    set iterm [sta::sta_to_db_pin $pin]
-    if {![dict exists $grouped $iterm]} {
-      dict lappend outside $port [get_property $pin arrival_max_rise]
-    }
-  }
-}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![string match fakeregfile_64x64 [[$inst getMaster] getName]]} continue
-  dict lappend outside core_clk  [latency [$inst findITerm wclk]]
-  dict lappend outside trace_clk [latency [$inst findITerm rclk]]
+  dict set outside $port [lmap iterm [clock_outside_pins $port $members] {clock_latency $iterm}]
 }
 
 # ----------------------------------------------------------------------
@@ -101,6 +237,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 set failures 0
 set report [open $::env(CLOCK_REPORT) w]
 puts $report "corner $corner"
+puts $report "database [file normalize $::env(CLOCK_DB)]"
+puts $report "parasitics $parasitics"
 puts $report [format "%-16s %8s %8s %8s %8s %8s  %s" clock sinks insertion min max skew result]
 
 foreach port {core_clk trace_clk} {
@@ -123,7 +261,7 @@ foreach port {core_clk trace_clk} {
 puts $report ""
 puts $report [format "%-16s %8s %8s %8s %8s %8s %8s  %s" group sinks latency offset plan error spread result]
 dict for {group iterms} $members {
-  set values [lmap iterm $iterms {latency $iterm}]
+  set values [lmap iterm $iterms {clock_latency $iterm}]
   set offset [expr {[mean $values] - [dict get $nominal core_clk]}]
   # A measurement of the tree stage, from which the plan is taken, has no
   # plan to meet yet
