@@ -28,14 +28,14 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 
 .PHONY: clock-report clock-report-fault clock-measure layout-picture
-.PHONY: synth floorplan place cts grt route final ci-place early check-floorplan check-floorplan-fault flow-clean flow-keys
+.PHONY: synth floorplan place cts grt route eco final ci-place early check-floorplan check-floorplan-fault flow-clean flow-keys
 
 synth:     $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place:     $(FLOW_RESULTS)/3_place.odb
 cts:       $(FLOW_RESULTS)/4_cts.odb
 grt:       $(FLOW_RESULTS)/5_1_grt.odb
-route:     $(FLOW_RESULTS)/5_route.odb
+route:     $(FLOW_RESULTS)/5_2_route.odb
 final:     $(FLOW_RESULTS)/6_final.gds
 
 # ----------------------------------------------------------------------
@@ -77,7 +77,7 @@ $(FLOW_KEYS)/cts.key:       $(FLOW_KEYS)/place.key
 $(FLOW_KEYS)/shift.key:     $(FLOW_KEYS)/cts.key
 $(FLOW_KEYS)/grt.key:       $(FLOW_KEYS)/shift.key
 $(FLOW_KEYS)/route.key:     $(FLOW_KEYS)/grt.key
-$(FLOW_KEYS)/final.key:     $(FLOW_KEYS)/route.key
+$(FLOW_KEYS)/final.key:     $(FLOW_KEYS)/eco.key
 
 $(FLOW_KEYS)/%.key: FORCE
 	@mkdir -p $(@D)
@@ -126,8 +126,12 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_KEYS)/shift.key $(FLOW_RESULTS)/4_1_cts.odb
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_KEYS)/grt.key $(FLOW_RESULTS)/4_cts.odb
 	$(call timed,global_route,do-5_1_grt)
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_KEYS)/route.key $(FLOW_RESULTS)/5_1_grt.odb
-	$(call timed,detailed_route,NUM_CORES=$(ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_KEYS)/route.key $(FLOW_RESULTS)/5_1_grt.odb
+	$(call timed,detailed_route,NUM_CORES=$(ROUTE_THREADS) do-5_2_route do-5_route.sdc)
+
+# Repair on the routed database with extracted parasitics, which writes
+# the 5_route.odb that finishing reads
+include $(CURDIR)/mk/eco.mk
 
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_KEYS)/final.key $(FLOW_RESULTS)/5_route.odb
 	$(call timed,final,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)

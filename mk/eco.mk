@@ -1,0 +1,73 @@
+# ----------------------------------------------------------------------
+# eco.mk  Repair stage between detailed route and finishing
+# ----------------------------------------------------------------------
+
+# The rules use the folders and stage macro of mk/flow.mk, so they are
+# read only where that file has set them
+ifdef FLOW_RESULTS
+
+.PHONY: eco eco-check
+
+eco: $(FLOW_RESULTS)/5_route.odb
+
+# ----------------------------------------------------------------------
+# Settings
+# ----------------------------------------------------------------------
+
+# The parasitics are extracted, so the margins need cover only the wires
+# of the nets that the stage adds or changes. Hold keeps the flow's
+# HOLD_SLACK_MARGIN.
+ECO_THREADS       := 4
+ECO_SLEW_MARGIN   := 10
+ECO_CAP_MARGIN    := 10
+ECO_SETUP_MARGIN  := 10
+
+# The setup repair stops the session on the routed block (ODB-0445 from
+# its undo journal), so it is left off
+ECO_REPAIR_SETUP  := 0
+
+ECO_SETTINGS := NUM_CORES=$(ECO_THREADS) \
+  ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
+  ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
+  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+  ECO_REPAIR_SETUP=$(ECO_REPAIR_SETUP) \
+  SHIFT_SDC=$(CURDIR)/constraints/shift.sdc
+
+# ----------------------------------------------------------------------
+# Content key
+# ----------------------------------------------------------------------
+
+$(FLOW_KEYS)/eco.key: KEY_FILES = flow/eco.tcl constraints/shift.sdc
+$(FLOW_KEYS)/eco.key: private KEY_EXTRA = $(ECO_SETTINGS)
+$(FLOW_KEYS)/eco.key: KEY_UNTIL = Finishing
+$(FLOW_KEYS)/eco.key: $(FLOW_KEYS)/route.key
+
+# ----------------------------------------------------------------------
+# Stage
+# ----------------------------------------------------------------------
+
+# The route stage keeps its own 5_2_route.odb. The stage writes
+# 5_4_eco.odb beside it, and 5_route.odb, which finishing reads, is a
+# copy of that.
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_KEYS)/eco.key $(FLOW_RESULTS)/5_2_route.odb
+	$(call timed,eco,$(ECO_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
+	cp $(FLOW_RESULTS)/5_4_eco.odb $@
+
+# ----------------------------------------------------------------------
+# Check
+# ----------------------------------------------------------------------
+
+# Both modes at each corner with one corner loaded a session, which the
+# fast corner's hold needs
+ECO_CHECK_CORNERS := SS TT FF
+
+eco-check: $(FLOW_RESULTS)/5_route.odb
+	@failed=0; for corner in $(ECO_CHECK_CORNERS); do \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_check.tcl RUN_LOG_NAME_STEM=5_4_eco_check_$$corner \
+	    SHIFT_SDC=$(CURDIR)/constraints/shift.sdc ECO_CORNER=$$corner \
+	    ECO_DB=$(FLOW_RESULTS)/5_4_eco.odb ECO_SPEF=$(FLOW_RESULTS)/5_4_eco.spef \
+	    ECO_CHECK=$(FLOW_WORK)/reports/5_4_eco_check_$$corner.rpt > /dev/null || failed=1; \
+	  cat $(FLOW_WORK)/reports/5_4_eco_check_$$corner.rpt || failed=1; \
+	done; exit $$failed
+
+endif
