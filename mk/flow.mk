@@ -45,7 +45,7 @@ final:     $(FLOW_RESULTS)/6_final.gds
 # A stage runs again when the hash of its inputs changes, whatever the
 # file dates say. Each key also holds the key of the stage before it, and
 # the settings up to the section of the stage that follows.
-$(FLOW_KEYS)/synth.key:     KEY_FILES = $(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl
+$(FLOW_KEYS)/synth.key:     KEY_FILES = $(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl flow/synth_map.tcl
 $(FLOW_KEYS)/floorplan.key: KEY_FILES = flow/pins.tcl flow/scan_replace.tcl flow/macros.tcl flow/pdn.tcl flow/wire_rc.tcl
 $(FLOW_KEYS)/global.key:    KEY_FILES = flow/scan_stitch.tcl
 $(FLOW_KEYS)/place.key:     KEY_FILES =

@@ -28,4 +28,5 @@ tree stage in runs 3 and 4, and on the final database in run 5.
    3     e43eec8     global route        +2.0      0         +9.2  0         --   18,927     run03_first_route.rst
    4     2598ecb     global route        +1.2      0         +15   0         --   19,079     run04_route_memory.rst
    5     201518b     GDS, sign-off run   -50.0     -0.12     -2.9  0         0    19,137     run05_routed.rst
+   6     42ad77d     global route        see record --        +15   0         --   --         run06_closure_trial.rst
    ====  ==========  ==================  ========  ========  ====  ========  ===  =========  ==============================

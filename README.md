@@ -19,9 +19,14 @@ run 5's GDS.
 
 ## RTL freeze
 
-RTL freeze is declared at commit 0c219ba, whose RTL runs 3 to 5 built.
-From here on an RTL change needs a reason from a report, a review or a
-failing test. The outline is frozen with it, at a 52% starting utilization
+RTL freeze was declared at commit 0c219ba, whose RTL runs 3 to 5 built.
+From there on an RTL change needs a reason from a report, a review or a
+failing test. Two such changes followed, both merged at commit 24cf2d2,
+whose RTL run 6 builds: the APB register read takes two registered steps,
+because run 5's sign-off missed setup by 50 ps on that one-cycle select of
+about 1,500 register flops, and the packer, coder and trace FIFO were fixed
+for the five findings of the admission change's review (design review rows
+A1 to A5). The outline is frozen with it, at a 52% starting utilization
 (specification, section 9.1):
 
 | figure | value |
@@ -42,7 +47,7 @@ failing test. The outline is frozen with it, at a 52% starting utilization
 | slew, capacitance, fanout | 0.25 ns slew | 3,833 pins over at SS, worst 2.45 ns on test_mode | run 5 |
 | clock slew | 60 ps | 64.6 ps at TT on 7 pins | run 5 |
 | trace drain under sustained load | 100% | 100.0% | `+test=workload` |
-| placed standard cells | about 48,000 | 136,508 on the final database | run 5 |
+| placed standard cells | about 48,000 (requirements' estimate, a miss: specification, section 8) | 136,508 on the final database | run 5 |
 | synthesized cells (R11) | 45,000 planned | 121,849 (141,243 at DICT_DEPTH 16) | run 2 (run 1) |
 | DICT_DEPTH | 8 to 32, nearest 48,000 cells | 8 | set after run 1 |
 | starting utilization | 52% | 52.1% | run 4, `make check-floorplan` |
@@ -64,43 +69,61 @@ failing test. The outline is frozen with it, at a 52% starting utilization
 
 ## Status
 
+The block is routed to GDS (run 5) and not signed off. Since run 5 the RTL
+and the flow carry a fix for each class that its sign-off run failed, and
+run 6 built them from synthesis to global route (`runs/run06_closure_trial.rst`).
+No block with these changes has been routed yet, so the figures in the
+table above are still run 5's.
+
 Done: the interface specification and the block specification, the review
-table, the reference model and trace decoder, the two Murphi models of the
-tag tracker, the full RTL (frozen), the self-checking testbench with its
-twelve runs (all pass, with coverage and mutants in CI), the constraints of
-both modes, and the flow to GDS: scan stitching, the clock trees with the
-macro clock pins on the register trees, the four scheduled groups, hold
-repair in both modes, the scan enable's buffer tree, a global route with no
-overflow, a detailed route with no violation, fill and the GDS. One whole
-`make signoff` has run on the routed block (run 5, recorded in
-`runs/signoff.csv`). Each own check has been seen to fail on a broken
-input: the four-state check on RTL without a reset of trace_valid, the scan
-shift simulation on a chain that skips a flop (run 4's tree stage), the
-floorplan check on a mirrored macro (run 2), the cell check on too many
-SLVT cells and on too much hold-buffer area (run 3's tree stage), and the
-clock report on a plan moved 20 ps late, where the outbound loop group
-fails and passes on its real plan (`make clock-report-fault`, run 5).
+table with the admission change's review (A1 to A5), the reference model
+and trace decoder, the two Murphi models of the tag tracker, the RTL, the
+self-checking testbench with its twelve runs (all pass; coverage passes and
+the last mutant run left no survivor), the constraints of both modes, the
+flow to GDS with an ECO stage after detailed route, the hand-off views and
+their checks, and one whole `make signoff` on run 5. Each own check has
+been seen to fail on a broken input: the four-state check, the scan shift
+simulation, the chain trace, the floorplan check, the cell check, the hold
+budget, the clock report and each hand-off view's check.
 
-Open, each listed in `signoff/pending`:
+Changed since run 5, each judged before a detailed route:
 
-- Size. The block is 2.8 times the planned 48,000 cells at the smallest
-  dictionary depth, above the specification's ceiling of 96,000.
-- Setup at SS misses by 50 ps on nine APB register read endpoints, and
-  shift hold at FF by 2.9 ps at one scan input. The planned fix is an ECO
-  stage on the routed database.
-- Slew over 0.25 ns on 3,833 pins at SS, the worst on the test_mode net,
-  which the flow's repair left alone under case analysis (the shift step
-  now buffers it, for the next run); clock slew of 64.6 ps at TT on one
-  leaf.
-- Static IR drop of 10% against 2%, measured from bump points on the M9
-  straps.
-- Clock skew at SS is 82.6 ps on core_clk and 84.8 ps on trace_clk against
-  80, and the outbound macros group is 20 to 22 ps earlier than its plan.
+- The APB register read takes two registered steps (setup -50 ps at SS in
+  run 5), and the admission review's findings are fixed.
+- The flow's wire estimate is fitted to run 5's extraction, which halves
+  the error on the worst paths (`flow/wire_rc.tcl`, figures in run 6's
+  record).
+- The power grid is designed from a 14 mV budget. On run 5's routed block
+  with the new grid the sign-off's ir check read 1.14% VDD and 1.72% VSS.
+- The clock groups are built from the report's own measurement, with a
+  root buffer per group and the FIFO macro pins balanced; run 6's tree
+  stage put every group within 7 ps of its plan at every corner.
+- The scan chains are reordered by clock arrival at the tree stage, which
+  cut the tree and shift steps' hold buffers from 12,981 to 5,583 in a
+  trial on run 6's placement.
+- The ECO stage repairs slew, fanout and hold in both modes with extracted
+  parasitics and routes the changed nets. Its repair has run on a copy of
+  run 5's routed block, but its incremental route works over the whole
+  block, was stopped at 42 GB in its first iteration, and has not yet
+  completed. Like the detailed route it must run alone.
+
+Open, each listed in `signoff/pending` with its figure:
+
+- Every class that run 5's sign-off failed (setup, shift hold, slew, clock
+  slew, skew and the outbound macros' offset, IR drop) until a routed block
+  with the changes above passes the sign-off.
+- The ECO stage's setup repair is off, because repair_timing stops with
+  ODB-0445 on the routed block.
+- The hand-off Liberty models read outputs up to 39 ps optimistic for hold
+  against flat timing, so the chip must time hold at the block's outputs
+  flat or keep that margin (integration notes, section 11).
+- Size. The block holds 136,508 placed cells (run 5) against the
+  requirements' estimate of about 48,000, at the smallest dictionary
+  depth; the size plan now gives the measured count by unit with its
+  reasons (specification, section 8). This is a miss against the estimate,
+  not against a limit.
 - The tag-table bank queues drop lookups at a sustained two completions per
   cycle to one bank (design review S5); drops are counted and recovered.
-- Surviving mutants: three of the 30 over all modules and four in control
-  logic, which no current run reaches.
-- CI takes about 50 minutes, most of it synthesis and global placement.
 
 ## Tools
 
@@ -140,8 +163,13 @@ check. Other targets:
 | `make clock-measure` | the same on the tree stage, from which the groups' plan is taken |
 | `make check-cells` | hold-buffer area, SLVT share and utilization of the final database |
 | `make early` | `signoff run --early` on the placed database |
-| `make layout-picture` | a PNG of the signal metals of the final GDS |
-| `make xcheck-fault`, `scan-sim-fault`, `check-floorplan-fault`, `clock-report-fault`, `check-cells-fault` | each own check on a broken input, which it must fail |
+| `make eco` | the repair stage on the routed database (extraction, slew, fanout and hold in both modes), writing the `5_route.odb` that finishing reads |
+| `make hold-budget HOLD_RUN="run N"` | hold buffers by mode and path class, their area share and the SLVT share of the final database |
+| `make scan-trace` | the chain list against the netlist, cell by cell |
+| `make unit-cells` | the synthesized cell count of each unit, for the size plan |
+| `make handoff` | the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF per corner, SDC of both modes) and their checks, in `build/handoff` |
+| `make layout-picture` | a PNG of the final GDS: signal metals, the M8 and M9 supply straps and the macro outlines |
+| `make xcheck-fault`, `scan-sim-fault`, `scan-trace-fault`, `check-floorplan-fault`, `clock-report-fault`, `check-cells-fault`, `hold-budget-fault`, `handoff-fault` | each own check on a broken input, which it must fail |
 
 ## Layout
 
@@ -153,7 +181,7 @@ check. Other targets:
 | `model/` | the Python reference model and trace decoder, and the Murphi models |
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | synthesis script, flow settings, and the floorplan, pin, grid, scan, clock tree and shift-step scripts |
-| `scripts/` | the floorplan and scan check, the clock report and its plan, the cell check |
+| `scripts/` | the floorplan and scan check, the clock report and its plan, the cell check, the hold budget, the unit count, the layout picture, and the hand-off views' writers and checks |
 | `signoff/` | sign-off configuration, the specification's locked limits, pending items |
 | `doc/` | specification, interface specification, review table, integration notes |
 | `tests/` | model tests, four-state and scan benches, fault cases |
