@@ -8,7 +8,7 @@ ifdef FLOW_RESULTS
 
 .PHONY: eco eco-check
 
-eco: $(FLOW_RESULTS)/5_route.odb
+eco: $(FLOW_RESULTS)/5_4_eco.odb
 
 # ----------------------------------------------------------------------
 # Settings
@@ -38,7 +38,6 @@ ECO_SETTINGS := NUM_CORES=$(ECO_THREADS) \
 # ----------------------------------------------------------------------
 
 $(FLOW_KEYS)/eco.key: KEY_FILES = flow/eco.tcl constraints/shift.sdc
-$(FLOW_KEYS)/eco.key: private KEY_EXTRA = $(ECO_SETTINGS)
 $(FLOW_KEYS)/eco.key: KEY_UNTIL = Finishing
 $(FLOW_KEYS)/eco.key: $(FLOW_KEYS)/route.key
 
@@ -46,12 +45,26 @@ $(FLOW_KEYS)/eco.key: $(FLOW_KEYS)/route.key
 # Stage
 # ----------------------------------------------------------------------
 
-# The route stage keeps its own 5_2_route.odb. The stage writes
-# 5_4_eco.odb beside it, and 5_route.odb, which finishing reads, is a
-# copy of that.
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_KEYS)/eco.key $(FLOW_RESULTS)/5_2_route.odb
+# The route stage keeps its own 5_2_route.odb, and the stage writes
+# 5_4_eco.odb beside it.
+$(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_KEYS)/eco.key $(FLOW_RESULTS)/5_2_route.odb
 	$(call timed,eco,$(ECO_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
-	cp $(FLOW_RESULTS)/5_4_eco.odb $@
+
+# The stage's incremental route takes up the whole block, like the
+# detailed route, and no trial of it has yet completed (runs/run06), so
+# finishing reads the detailed route with its filler cells unless
+# ECO_IN_FLOW is 1, in which case 5_route.odb is a copy of 5_4_eco.odb.
+# The choice is part of the key that finishing follows.
+ECO_IN_FLOW := 0
+$(FLOW_KEYS)/eco.key: private KEY_EXTRA = $(ECO_SETTINGS) ECO_IN_FLOW=$(ECO_IN_FLOW)
+
+ifeq ($(ECO_IN_FLOW),1)
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_4_eco.odb
+	cp $< $@
+else
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_KEYS)/eco.key $(FLOW_RESULTS)/5_2_route.odb
+	$(call timed,fill_cells,do-5_3_fillcell do-5_route)
+endif
 
 # ----------------------------------------------------------------------
 # Check
@@ -61,7 +74,7 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_KEYS)/eco.key $(FLOW_RESULTS)/5_2_route.odb
 # fast corner's hold needs
 ECO_CHECK_CORNERS := SS TT FF
 
-eco-check: $(FLOW_RESULTS)/5_route.odb
+eco-check: $(FLOW_RESULTS)/5_4_eco.odb
 	@failed=0; for corner in $(ECO_CHECK_CORNERS); do \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_check.tcl RUN_LOG_NAME_STEM=5_4_eco_check_$$corner \
 	    SHIFT_SDC=$(CURDIR)/constraints/shift.sdc ECO_CORNER=$$corner \
