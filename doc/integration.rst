@@ -90,6 +90,31 @@ constraints with the input delay above. The clocks must run while any reset
 is asserted, and each reset must be held for at least four cycles of its own
 clock and of core_clk.
 
+A reset of one domain in mid-traffic leaves the other two running. The
+table below gives what the block does, in brief, and the interface
+specification, section 5, gives the full rules that the testbench checks.
+
+============  ================================================================
+reset alone   what the block does
+============  ================================================================
+core_rst_n    drops the slots presented while it is low, clears the filter,
+              coder, tag tracker, packer, registers and counters, and answers
+              APB accesses with PSLVERR and read data 0; the trace side
+              flushes the unread FIFO words, and the first word after the
+              release begins with a loss marker
+trace_rst_n   sets trace_valid to 0 and clears the FIFO read side, the
+              prefetch buffer and the output register; the core side writes
+              no words and counts the discarded and closed words as lost, and
+              the first word after the release begins with a loss marker
+apb_presetn   holds apb_pready at 0; the core registers keep their values,
+              and an access whose request has reached the core completes there
+============  ================================================================
+
+The first slot, word or APB transfer after each release is handled as
+the interface specification, section 5, gives. The testbench asserts each
+reset alone in mid-traffic and makes an access in the first cycle after
+each release, in all three domains.
+
 5 Boundary timing
 =================
 
