@@ -174,26 +174,59 @@ estimates wherever they rest on the macros (section 8).
 ====================
 
 The tag tracker has four scheduled clock groups, clocked apart from the
-nominal latency by planned offsets of at most 120 ps either way. Each
-offset is achieved within 15 ps of its plan at each corner. The first
-clock-tree run writes the offset table that is handed off with the block,
-and the values are set by that run. The table has the columns below.
+nominal latency by planned offsets of at most 120 ps either way, and each
+offset must lie within 15 ps of its plan at each corner. The offset table
+is written by ``make clock-report`` from the final database with its
+extraction, one corner a session and without the OCV derates, into the
+generated file scripts/clock_groups.rst, beside its generator. The tables below are run 7's.
 
-======================  ==================================================
-column                  content
-======================  ==================================================
-group                   one of the four scheduled groups
-sinks                   the clock pins or registers in the group, and
-                        their count
-corner                  SS, TT or FF, one row per group and corner
-nominal latency         mean latency of the registers outside the groups,
-                        in ps
-planned offset          the offset that the plan gives for this corner, in
-                        ps
-achieved offset         the offset measured on the routed block, in ps
-difference              achieved less planned, at most 15 ps
-reason                  the path class that sets the offset
-======================  ==================================================
+The nominal latency is the insertion delay of the registers and FIFO
+macro clock pins outside the groups, and skew is the spread of those
+latencies, in ps. Both are limited at SS, to 350 ps and 80 ps.
+
+=========  ======  =====  =========  ====  ======
+clock      corner  sinks  insertion  skew  result
+=========  ======  =====  =========  ====  ======
+core_clk   SS      17934  289.6      56.5  pass
+core_clk   TT      17934  226.5      51.1  pass
+core_clk   FF      17934  192.0      49.0  pass
+trace_clk  SS      835    159.3      21.9  pass
+trace_clk  TT      835    123.3      19.6  pass
+trace_clk  FF      835    104.2      18.3  pass
+=========  ======  =====  =========  ====  ======
+
+Each group's offset is its mean latency less the nominal latency at the
+same corner, in ps, and the plan is given by scripts/clock_offsets.tcl.
+
+===============  ======  =======  =====  ========  ==========  ======
+group            corner  nominal  plan   achieved  difference  result
+===============  ======  =======  =====  ========  ==========  ======
+outbound_macros  SS      289.6    -70.0  -68.6     +1.4        pass
+outbound_macros  TT      226.5    -54.1  -52.0     +2.1        pass
+outbound_macros  FF      192.0    -46.2  -43.5     +2.7        pass
+inbound_macros   SS      289.6    -70.0  -69.8     +0.2        pass
+inbound_macros   TT      226.5    -52.5  -50.4     +2.1        pass
+inbound_macros   FF      192.0    -43.4  -40.5     +2.9        pass
+outbound_loop    SS      289.6    -30.0  -24.2     +5.8        pass
+outbound_loop    TT      226.5    -22.4  -14.5     +7.9        pass
+outbound_loop    FF      192.0    -19.1  -9.6      +9.5        pass
+inbound_loop     SS      289.6    -30.0  -23.9     +6.1        pass
+inbound_loop     TT      226.5    -20.4  -15.3     +5.1        pass
+inbound_loop     FF      192.0    -15.9  -11.1     +4.8        pass
+===============  ======  =======  =====  ========  ==========  ======
+
+The reason for each offset is the path class that sets it, and the slack
+bought is the achieved offset at the corner where that class binds. The
+class that pays gives up the offset at every corner.
+
+===============  ==================================  =============  ==================================
+group            set by                              slack bought   paid by
+===============  ==================================  =============  ==================================
+outbound_macros  macro input hold                    43.5 ps at FF  write path, read register to macro
+inbound_macros   macro input hold                    40.5 ps at FF  write path, read register to macro
+outbound_loop    write path, read register to macro  24.2 ps at SS  read path, macro to read register
+inbound_loop     write path, read register to macro  23.9 ps at SS  read path, macro to read register
+===============  ==================================  =============  ==================================
 
 8 Estimates
 ===========
@@ -229,6 +262,18 @@ A chip whose bumps are further apart, or which feeds the straps from their
 ends only, sees more drop than the block's report gives. At chip level the drop in the chip's grid adds to the block's own, so
 the integrator divides the chip's IR budget between the chip grid and the
 block, and the block's measured drop is given in its sign-off report.
+
+The sign-off's static IR check of run 7, at the workload's 119.8 mW at TT
+(66.1 mW of it in the macros, an estimate, section 8), gave the drops
+below from these feed points, in mV, against a limit of 2% of 0.7 V on
+each rail.
+
+=====  ====  =====  ==========================================
+rail   mV    share  worst place
+=====  ====  =====  ==========================================
+VDD    9.9   1.42%  clock group buffer at (273.6, 55.9) um
+VSS    13.0  1.85%  clock group buffer at (273.6, 27.5) um
+=====  ====  =====  ==========================================
 
 10 Integration requirements
 ===========================
@@ -320,36 +365,37 @@ the SPEF of the corner and the hand-off SDC without derates, and times the
 model in a wrapper under the same budgets, each moved by its reference
 register's clock arrival. trace_rst_n, apb_presetn and scan_out are bounded
 only by set_max_delay without a clock, which a model does not carry, and
-are left to flat timing. The worst port slacks of run 5 are given below,
+are left to flat timing. The worst port slacks of run 7 are given below,
 in ps.
 
 ======  ===========  ============  ==========  ===========
 corner  setup, flat  setup, model  hold, flat  hold, model
 ======  ===========  ============  ==========  ===========
-SS      316.9        316.9         33.1        33.1
-TT      422.3        422.3         24.7        24.7
-FF      453.6        453.6         13.8        13.8
+SS      190.2        190.2         31.6        31.6
+TT      334.5        334.5         26.5        26.5
+FF      410.5        410.5         15.4        15.4
 ======  ===========  ============  ==========  ===========
 
 The inputs agree to 0.1 ps at every port. The model keeps one delay for
 the early and the late path of each output arc, and counts the port net's
 wire capacitance on the output pin as well as in its tables, so at the
-outputs it reads 4.5 to 11.8 ps pessimistic for setup and 8.9 to 39.0 ps
-optimistic for hold over the three corners (run 5). Hold at the block's
+outputs it reads 4.4 to 11.8 ps pessimistic for setup and 9.5 to 33.8 ps
+optimistic for hold over the three corners (run 7; 8.9 to 39.0 ps in run
+5). Hold at the block's
 outputs must therefore be timed flat at the chip, or given 40 ps of
 margin there. The slacks are without derates and so differ from the
 sign-off run's.
 
 Each check is seen to fail on a broken copy of its view by ``make
-handoff-fault``, as listed below for run 5.
+handoff-fault``, as listed below for run 7.
 
 =================  ======================================  ==============================================
 target             broken copy                             failing line
 =================  ======================================  ==============================================
 handoff-lef-fault  LEF with trace_ready renamed            FAIL LEF pin trace_ready_n is no port of the
                    trace_ready_n                           netlist
-handoff-lib-fault  TT model with trace_valid's             FAIL TT setup trace_valid: model 447.5 ps,
-                   clock-to-output arc 50 ps slower        flat 504.3 ps, -56.8 ps apart, over 45.0
+handoff-lib-fault  TT model with trace_valid's             FAIL TT setup trace_valid: model 412.4 ps,
+                   clock-to-output arc 50 ps slower        flat 468.6 ps, -56.2 ps apart, over 45.0
 handoff-sdc-fault  func SDC naming trace_ready_n           FAIL func: Warning 366: navelwort_trc.func.sdc
                                                            line 86, port 'trace_ready_n' not found.
 =================  ======================================  ==============================================
@@ -373,6 +419,52 @@ have changed. One view is rebuilt by naming its file, for example
 ``make $PWD/build/handoff/navelwort_trc.ss.lib``. The views of another
 results folder are built without the flow by ``make handoff
 BUILD=folder HANDOFF_DB_DIR=results``, and ``make handoff-clean`` removes
-the views and the checks' work files. A whole build of run 5's views and
-checks took 24 minutes on two threads, by the sum of its step times, and
-at most 4.7 GB of memory.
+the views and the checks' work files. A whole build of run 7's views and
+checks took 22 minutes on two threads, by the sum of its step times
+(1,298 s). Run 5's build needed at most 4.7 GB of memory.
+
+12 Hold budget
+==============
+
+Hold buffers are the delay cells that the tree stage, the shift step and
+the global route's repair insert for hold, and the delay cells at the scan
+input ports. ``make hold-budget`` sorts them by the mode and path class
+whose hold they serve, at the fast corner with the flow's extraction of
+the final database. The figures of run 7 are given below.
+
+==============================  =====  =======  =========  =========
+path class                      mode   buffers  area um2   cell area
+==============================  =====  =======  =========  =========
+scan inputs (SI, lockup D)      shift  879      64.1       0.34%
+register data pins              shift  339      24.7       0.13%
+macro inputs                    func   1,099    80.1       0.42%
+paths from input ports          func   1,016    74.1       0.39%
+register data pins              func   428      31.2       0.17%
+all                                    3,761    274.2      1.45%
+==============================  =====  =======  =========  =========
+
+The limit is 8% of the cell area. 10,383 of the 128,594 standard cells
+(8.07%) are SLVT, against at most 28%, and no hold buffer is SLVT. In run 5,
+before the scan chains were ordered by clock arrival, the block held
+13,468 hold buffers (5.13%), 9,895 of them on scan inputs.
+
+13 Not checked
+==============
+
+The checks below were not run on the block, and the chip's own sign-off
+must cover them where they matter.
+
+- Device-level LVS. The kit has no LVS deck that runs here, so LVS
+  compares the GDS with the routed database (cells, wires, pins, labels,
+  shorts, opens and wells), with the register-file macros taken as black
+  boxes by their LEF pins.
+- The macros' layout, timing and power beyond their LEF and typical-only
+  Liberty (section 8).
+- Crosstalk, dynamic IR drop and electromigration. Timing is static
+  without crosstalk delay, and the drop is static at the workload's
+  average power.
+- The RC corners. The kit's extraction rules hold one model, so the three
+  SPEF files are one extraction and the corners differ only in the cells.
+- The repair stage on the routed database (``make eco``). It is not part
+  of the release flow, because its route needs a whole machine for about a
+  third of the detailed route's time (runs/run07_release.rst).

@@ -24,7 +24,7 @@ are reached over a 32-bit APB. The taps carry no backpressure, and whatever
 the block cannot keep is counted and marked in the trace.
 
 The block is one flat level with the top module ``navelwort_trc``,
-implemented in ASAP7 at 1.0 GHz with about 137,000 placed cells (the
+implemented in ASAP7 at 1.0 GHz with about 129,000 placed cells (the
 requirements estimate 48,000, section 8) and ten two-port register-file
 macros. A flat level keeps the tracker's scheduled
 clock groups in one tree and leaves no timing or IR budget to split between
@@ -482,7 +482,10 @@ The flat synthesis of the same RTL gives 121,815 cells with 19,625 flops
 (run 6), and run 5's routed block, of the RTL before the admission review,
 holds 136,508 standard cells. The growth of 1.12 from synthesis comes from port
 buffers, the clock tree, repair buffers and above all 13,468 hold buffers,
-most of them on scan inputs in the shift mode. DICT_DEPTH, the sizing
+most of them on scan inputs in the shift mode. Run 7, of the same RTL as
+run 6 with the scan chains ordered by clock arrival, holds 128,594
+standard cells, 1.06 times its 121,805 synthesized cells, with 3,761 hold
+buffers. DICT_DEPTH, the sizing
 parameter (8 to 32 allowed), is set to 8, the end of the range nearest the
 requirements' estimate. The outline, the power and the routing memory follow
 from the measured size, and the requirements' estimate of about 48,000

@@ -1,5 +1,7 @@
 # Navelwort-TRC
 
+Release 1.0, built by run 7 (commit ba8481e). The release run's verdict is quoted in `runs/release_1.0.rst`.
+
 Navelwort-TRC is the PCIe transaction trace compressor for one x16 Gen5 root
 port. Each 1.0 GHz core cycle it takes up to four TLP headers from the
 controller's receive and transmit taps, timestamps and filters them against
@@ -10,24 +12,102 @@ records into 256-bit words. The words cross to the 800 MHz trace clock in a
 four-macro FIFO and leave by valid/ready. Rules and counters sit behind a
 32-bit APB. The block is implemented flat in ASAP7 (`navelwort_trc`).
 
-![Signal metals of the routed block, run 5](runs/run05_layout.png)
+![Routed block of run 7: signal metals, M8 and M9 supply straps, macro outlines](runs/run07_layout.png)
 
-The block is routed to GDS and not signed off. The figures below come from
-the runs named in the last column; the run records are in `runs/`, and the
-sign-off run's figures in `runs/signoff.csv`. The picture shows M2 to M7 of
-run 5's GDS.
+The picture shows run 7's GDS: the signal metals M2 to M7, the M8 and M9
+supply straps and the outlines of the ten register-file macros (six
+tag-table macros along the bottom left, four FIFO macros at the right
+edge).
+
+Run 7 is the block of this release. Its sign-off run ended SIGNOFF FAIL
+with one miss left: setup in the functional mode on one of 40,085
+endpoints, the scan chain's crossing from core_clk to trace_clk at
+trace_data[21]_reg/SI, by 126.1 ps at SS. Every other check of the sign-off
+passes, with every own check (`runs/run07_release.rst`). The release run's
+verdict is quoted in `runs/release_1.0.rst`.
+
+## Targets and results
+
+Every figure below comes from run 7, one `make signoff
+SIGNOFF_FLAGS=--record HOLD_RUN="run 7"` of commit ba8481e (RTL of commit
+24cf2d2) in a clean checkout with an empty `build/`, unless its row names
+another run. The sign-off run's figures are in `runs/signoff.csv` and the
+run record in `runs/run07_release.rst`.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| setup at SS, TT and FF, func | met with extracted parasitics | -126.1, -48.5 and -6.9 ps on one endpoint, the scan lockup step scan_lockup_15_401 to trace_data[21]_reg/SI; every other endpoint met | run 7 |
+| setup, shift | met | +982.7 ps at SS | run 7 |
+| hold, func and shift, SS to FF | met | func +6.8 ps, shift +2.4 ps, both at FF | run 7 |
+| slew, capacitance, fanout | 0.25 ns, the Liberty limits, 32 | 0.224 ns at SS, none over | run 7 |
+| clock slew | 60 ps | 27.8 ps at TT | run 7 |
+| core_clk insertion delay at SS | at most 350 ps | 289.6 ps | run 7, `make clock-report` |
+| skew outside the groups at SS | at most 80 ps | 56.5 ps core_clk, 21.9 ps trace_clk | run 7, `make clock-report` |
+| group offsets | within 120 ps, and 15 ps of plan | within 9.5 ps of plan at SS, TT and FF (`scripts/clock_groups.rst`) | run 7, `make clock-report` |
+| port register skew | 50 ps core_clk, 62.5 ps trace_clk | 15.4 and 15.9 ps at SS | run 7 |
+| static IR drop | at most 2% per rail | 1.42% VDD (9.9 mV), 1.85% VSS (13.0 mV), from bump points on the M9 straps | run 7 |
+| power at TT, workload | | 119.8 mW, 66.1 mW of it in the macros (an estimate) | run 7 |
+| trace drain under sustained load | 100% | 100% | run 7, bench |
+| placed standard cells | about 48,000 (requirements' estimate, a miss: specification, section 8) | 128,594 on the final database | run 7 |
+| synthesized cells | 45,000 planned | 121,805 | run 7 |
+| DICT_DEPTH | 8 to 32, nearest 48,000 cells | 8 | set after run 1 |
+| starting utilization | 52% | 52.76% | run 7, `make check-cells` |
+| final utilization | | 55.81% | run 7 |
+| outline | 2:1, long side north, 41,200 to 41,300 um2 | 287.28 x 143.64 um, 41,265 um2 | frozen |
+| SLVT share | at most 28% of cells | 8.07% | run 7 |
+| hold buffers | under 8% of cell area | 1.45% (3,761 buffers) | run 7, `make hold-budget` |
+| scan chains | 16, balanced within 10% | 16; shift simulation and chain trace pass on the final netlist | run 7 |
+| global route overflow | none | none | run 7 |
+| detailed route | no violation | 0 violations, 0 antenna violations | run 7 |
+| DRC, LVS | no class of error beyond a stock block's | pass (LVS against the routed database, macros as black boxes) | run 7 |
+| line and branch coverage | 90% | 99.6% lines, 98.5% branches | run 7 |
+| mutants | all killed | 100%, control 100% | run 7 |
+
+## Status
+
+Closed by run 7: setup of the APB register read, hold in both modes at
+every corner, slew, capacitance and fanout, clock slew, skew and the four
+clock groups' offsets, static IR drop, the hold-buffer budget, DRC, LVS
+and every function check of the sign-off (lock, design, bench, coverage,
+mutants, gate-level simulation, equivalence, structure, crossings).
+
+Open, each listed in `signoff/pending` with its figure:
+
+- Setup in the functional mode at the scan lockup step of chain 15,
+  -126.1 ps at SS. The lockup latch sits by the chain's last core_clk flop
+  and drives a long wire to trace_data[21]_reg/SI, and the setup check at
+  SI stays timed although scan_en is held low. Run 6 showed it after global
+  route, where it was taken for a figure of the flow alone. The fix is to
+  keep the latch beside the flop that it feeds, or to order the chain so
+  that the clock changes between neighbouring flops, and needs a new run
+  from placement.
+- The ECO stage on the routed database is not part of the release flow.
+  Its route does track assignment on every net and visits every tile in its
+  first three passes, so it needs a full detailed route's memory and about
+  a third of its time; no trial of it has completed on this block.
+- The hand-off Liberty models read outputs up to 33.8 ps optimistic for
+  hold against flat timing (run 7), so the chip must time hold at the
+  block's outputs flat or keep 40 ps of margin there (integration notes,
+  section 11).
+- Size. The block holds 128,594 placed cells (run 7) against the
+  requirements' estimate of about 48,000, at the smallest dictionary depth.
+  The size plan gives the measured count by unit with its reasons
+  (specification, section 8). This is a miss against the estimate, not
+  against a limit: the sign-off's size check passes.
+- The tag-table bank queues drop lookups at a sustained two completions per
+  cycle to one bank (design review S5); drops are counted and recovered.
 
 ## RTL freeze
 
 RTL freeze was declared at commit 0c219ba, whose RTL runs 3 to 5 built.
 From there on an RTL change needs a reason from a report, a review or a
 failing test. Two such changes followed, both merged at commit 24cf2d2,
-whose RTL run 6 builds: the APB register read takes two registered steps,
-because run 5's sign-off missed setup by 50 ps on that one-cycle select of
-about 1,500 register flops, and the packer, coder and trace FIFO were fixed
-for the five findings of the admission change's review (design review rows
-A1 to A5). The outline is frozen with it, at a 52% starting utilization
-(specification, section 9.1):
+whose RTL runs 6 and 7 build: the APB register read takes two registered
+steps, because run 5's sign-off missed setup by 50 ps on that one-cycle
+select of about 1,500 register flops, and the packer, coder and trace FIFO
+were fixed for the five findings of the admission change's review (design
+review rows A1 to A5). The outline is frozen with it, at a 52% starting
+utilization (specification, section 9.1):
 
 | figure | value |
 |---|---|
@@ -37,93 +117,28 @@ A1 to A5). The outline is frozen with it, at a 52% starting utilization
 | core | 278.64 x 139.32 um, at 4.32, 2.16 |
 | starting utilization | 52.1% of the core in cells and macros after the scan swap |
 
-## Targets and results
+## Hand-off views
 
-| target | specification | measured | run |
-|---|---|---|---|
-| core clock, setup at SS | met with extracted parasitics | -50.0 ps, 9 endpoints of the APB register read | run 5 |
-| trace and APB clocks, setup at SS | met | met | run 5 |
-| hold, func and shift, SS to FF | met | func +3.4 ps at FF; shift -2.9 ps at FF, one endpoint at scan_in[5] | run 5 |
-| slew, capacitance, fanout | 0.25 ns slew | 3,833 pins over at SS, worst 2.45 ns on test_mode | run 5 |
-| clock slew | 60 ps | 64.6 ps at TT on 7 pins | run 5 |
-| trace drain under sustained load | 100% | 100.0% | `+test=workload` |
-| placed standard cells | about 48,000 (requirements' estimate, a miss: specification, section 8) | 136,508 on the final database | run 5 |
-| synthesized cells (R11) | 45,000 planned | 121,849 (141,243 at DICT_DEPTH 16) | run 2 (run 1) |
-| DICT_DEPTH | 8 to 32, nearest 48,000 cells | 8 | set after run 1 |
-| starting utilization | 52% | 52.1% | run 4, `make check-floorplan` |
-| final utilization | | 56.40% | run 5 |
-| outline | 2:1, long side north | 287.28 x 143.64 um | frozen |
-| SLVT share | at most 28% of cells | 7.87% | run 5 |
-| hold buffers | under 8% of cell area | 5.13% (13,468 buffers) | run 5 |
-| scan chains | 16, balanced within 10% | 16 of 1,210 to 1,211 flops, shift simulation passes on the final netlist | run 5 |
-| core_clk insertion delay at SS | at most 350 ps | 297.1 ps | run 5 |
-| skew outside the groups at SS | at most 80 ps | 82.6 ps core_clk, 84.8 ps trace_clk (TT and FF within) | run 5 |
-| group offsets | within 120 ps, and 15 ps of plan | outbound macros 20 to 22 ps early at every corner; the other three within plan | run 5 |
-| global route overflow | none | none | run 4 |
-| detailed route | no violation | 0 violations, 0 antenna violations | run 5 |
-| DRC, LVS | no class of error beyond a stock block's | pass (DRC on 87 of 435 windows; LVS with the macros as black boxes) | run 5 |
-| power at TT, workload | | 119.1 mW, 66.1 mW of it in the macros | run 5 |
-| static IR drop | at most 2% per rail | 10.05% VDD, 9.72% VSS, from bump points on the M9 straps | run 5 |
-| line and branch coverage | 90% | passed | `signoff --only coverage` |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, control passed | `signoff --only mutants` |
+`make handoff` builds the views from the final database into
+`build/handoff/` and checks each one (integration notes, sections 6 and
+11). Run 7's views were built and checked as listed below.
 
-## Status
+| view | files | check on run 7 |
+|---|---|---|
+| GDS | `navelwort_trc.gds` | labels read by the LEF check |
+| LEF | `navelwort_trc.lef` | 963 signal pins and 2 supply pins match 965 netlist ports and 967 GDS labels |
+| Liberty | `navelwort_trc.{ss,tt,ff}.lib` | within 3 ps of flat timing at the worst port slacks and every input, within 45 ps at every output |
+| netlist | `navelwort_trc.v`, `navelwort_trc.pg.v` | read by the SDC and Liberty checks |
+| SPEF | `navelwort_trc.{ss,tt,ff}.spef` | one extraction, the kit has one RC model |
+| SDC | `navelwort_trc.{func,shift}.sdc` | read into OpenSTA on the final netlist without a warning |
 
-The block is routed to GDS (run 5) and not signed off. Since run 5 the RTL
-and the flow carry a fix for each class that its sign-off run failed, and
-run 6 built them from synthesis to global route (`runs/run06_closure_trial.rst`).
-No block with these changes has been routed yet, so the figures in the
-table above are still run 5's.
+Every path to or from a macro, the macros' power and the IR drop rest on
+the register-file models and are estimates (integration notes, section 8).
 
-Done: the interface specification and the block specification, the review
-table with the admission change's review (A1 to A5), the reference model
-and trace decoder, the two Murphi models of the tag tracker, the RTL, the
-self-checking testbench with its twelve runs (all pass; coverage passes and
-the last mutant run left no survivor), the constraints of both modes, the
-flow to GDS with an ECO stage after detailed route, the hand-off views and
-their checks, and one whole `make signoff` on run 5. Each own check has
-been seen to fail on a broken input: the four-state check, the scan shift
-simulation, the chain trace, the floorplan check, the cell check, the hold
-budget, the clock report and each hand-off view's check.
-
-Changed since run 5, each judged before a detailed route:
-
-- The APB register read takes two registered steps (setup -50 ps at SS in
-  run 5), and the admission review's findings are fixed.
-- The flow's wire estimate is fitted to run 5's extraction, which halves
-  the error on the worst paths (`flow/wire_rc.tcl`, figures in run 6's
-  record).
-- The power grid is designed from a 14 mV budget. On run 5's routed block
-  with the new grid the sign-off's ir check read 1.14% VDD and 1.72% VSS.
-- The clock groups are built from the report's own measurement, with a
-  root buffer per group and the FIFO macro pins balanced; run 6's tree
-  stage put every group within 7 ps of its plan at every corner.
-- The scan chains are reordered by clock arrival at the tree stage, which
-  cut the tree and shift steps' hold buffers from 12,981 to 5,583 in a
-  trial on run 6's placement.
-- The ECO stage repairs slew, fanout and hold in both modes with extracted
-  parasitics and routes the changed nets. Its repair has run on a copy of
-  run 5's routed block, but its incremental route works over the whole
-  block, was stopped at 42 GB in its first iteration, and has not yet
-  completed. Like the detailed route it must run alone.
-
-Open, each listed in `signoff/pending` with its figure:
-
-- Every class that run 5's sign-off failed (setup, shift hold, slew, clock
-  slew, skew and the outbound macros' offset, IR drop) until a routed block
-  with the changes above passes the sign-off.
-- The ECO stage's setup repair is off, because repair_timing stops with
-  ODB-0445 on the routed block.
-- The hand-off Liberty models read outputs up to 39 ps optimistic for hold
-  against flat timing, so the chip must time hold at the block's outputs
-  flat or keep that margin (integration notes, section 11).
-- Size. The block holds 136,508 placed cells (run 5) against the
-  requirements' estimate of about 48,000, at the smallest dictionary
-  depth; the size plan now gives the measured count by unit with its
-  reasons (specification, section 8). This is a miss against the estimate,
-  not against a limit.
-- The tag-table bank queues drop lookups at a sustained two completions per
-  cycle to one bank (design review S5); drops are counted and recovered.
+The integration notes give the pins, clocks, resets, boundary budgets,
+the clock offset table (`scripts/clock_groups.rst`, written by the clock
+report), the hold budget, the supply feed points and IR drop, the
+estimates and what was not checked.
 
 ## Tools
 
@@ -132,11 +147,28 @@ The project needs the installed `signoff` command (the sign-off), Yosys with
 `$FLOW_HOME`, Verilator, Icarus Verilog, Python 3, and Debian's `rumur` for
 the Murphi models, and KLayout's Python module (`$PYTHON_EXE`) for the
 layout picture. `build/` should be a link to a scratch folder; nothing
-there is committed. Detailed routing of the block peaked at 45.7 GB of
-memory with 6 threads and took 2 h 57 min (run 5), so on a 48 GB machine it
-must run alone, with swap space as a guard. A whole `make signoff` from an
-empty `build/` takes about four and a half hours, by the stage times of
-runs 4 and 5.
+there is committed.
+
+## Rebuilding
+
+`make signoff` builds the block from an empty `build/` to GDS and runs the
+sign-off and the own checks. Run 7's stage times were as follows.
+
+| stage | wall time |
+|---|---|
+| synthesis | 5 min |
+| floorplan to placement | 15 min |
+| tree stage and shift step | 40 min |
+| global route | 13 min |
+| detailed route | 3 h 53 min |
+| fill and finishing | 10 min |
+| sign-off run and own checks | 25 min |
+
+The stages run with 8 threads and the detailed route with 6. The whole `make signoff` took about 5 h 45 min.
+
+Detailed routing peaked at 48.8 GB resident with 6 threads (run 7), so on a 48 GB
+machine it must run alone, with swap space as a guard. `make handoff`
+then takes about 22 minutes on 2 threads.
 
 ## Use
 
@@ -159,11 +191,11 @@ check. Other targets:
 | `make xcheck` | four-state simulation in Icarus: no control output unknown after reset |
 | `make scan-sim` | shift simulation through all 16 chains of the latest stitched database |
 | `make check-floorplan` | the placed design against the floorplan and scan targets |
-| `make clock-report` | insertion delay, skew and the scheduled groups' offsets at SS, TT and FF on the routed block |
+| `make clock-report` | insertion delay, skew and the scheduled groups' offsets at SS, TT and FF on the routed block, and the offset table |
 | `make clock-measure` | the same on the tree stage, from which the groups' plan is taken |
 | `make check-cells` | hold-buffer area, SLVT share and utilization of the final database |
 | `make early` | `signoff run --early` on the placed database |
-| `make eco` | the repair stage on the routed database (extraction, slew, fanout and hold in both modes), writing the `5_route.odb` that finishing reads |
+| `make eco` | the repair stage on the routed database (extraction, slew, fanout and hold in both modes), writing `5_4_eco.odb`; finishing reads it only with `ECO_IN_FLOW=1` |
 | `make hold-budget HOLD_RUN="run N"` | hold buffers by mode and path class, their area share and the SLVT share of the final database |
 | `make scan-trace` | the chain list against the netlist, cell by cell |
 | `make unit-cells` | the synthesized cell count of each unit, for the size plan |
@@ -180,9 +212,9 @@ check. Other targets:
 | `tb/` | the self-checking testbench |
 | `model/` | the Python reference model and trace decoder, and the Murphi models |
 | `constraints/` | SDC of the `func` and `shift` modes |
-| `flow/` | synthesis script, flow settings, and the floorplan, pin, grid, scan, clock tree and shift-step scripts |
+| `flow/` | synthesis script, flow settings, and the floorplan, pin, grid, scan, clock tree, shift-step and ECO scripts |
 | `scripts/` | the floorplan and scan check, the clock report and its plan, the cell check, the hold budget, the unit count, the layout picture, and the hand-off views' writers and checks |
 | `signoff/` | sign-off configuration, the specification's locked limits, pending items |
 | `doc/` | specification, interface specification, review table, integration notes |
 | `tests/` | model tests, four-state and scan benches, fault cases |
-| `runs/` | run table, run records and the sign-off record |
+| `runs/` | run table, run records, the sign-off record and the release record |
