@@ -149,5 +149,6 @@ timing within 3 ps at the worst port slacks and every input and within
 
 The ECO stage did not run on this block (section 1). The scan lockup
 step was not fixed, since its fix changes the placement and the session
-could not hold another run. The sign-off's DRC deck ran 258 rules, and its
-262,311 stock markers were not read one by one.
+could not hold another run. The sign-off's DRC deck ran 258 rules on 87 of the
+die's 435 windows, and its 262,311 markers in 16 rules that stock blocks
+also break were set aside by the sign-off and not read one by one.

@@ -1,6 +1,6 @@
 # Navelwort-TRC
 
-Release 1.0, built by run 7 (commit ba8481e). The release run's verdict is quoted in `runs/release_1.0.rst`.
+Release 1.0, built by run 7 (commit ba8481e), not signed off: one setup miss is open. The release run's verdict is quoted in `runs/release_1.0.rst`.
 
 Navelwort-TRC is the PCIe transaction trace compressor for one x16 Gen5 root
 port. Each 1.0 GHz core cycle it takes up to four TLP headers from the
@@ -19,12 +19,13 @@ supply straps and the outlines of the ten register-file macros (six
 tag-table macros along the bottom left, four FIFO macros at the right
 edge).
 
-Run 7 is the block of this release. Its sign-off run ended SIGNOFF FAIL
-with one miss left: setup in the functional mode on one of 40,085
+Run 7 is the block of this release. Its sign-off run and the release run
+(`signoff run --release`) both ended SIGNOFF FAIL, the release run with 28
+checks passed and slack failed, on one miss: setup in the functional mode on one of 40,085
 endpoints, the scan chain's crossing from core_clk to trace_clk at
 trace_data[21]_reg/SI, by 126.1 ps at SS. Every other check of the sign-off
-passes, with every own check (`runs/run07_release.rst`). The release run's
-verdict is quoted in `runs/release_1.0.rst`.
+passes, with every own check (`runs/run07_release.rst`). The release record
+is `runs/release_1.0.rst`.
 
 ## Targets and results
 
@@ -59,7 +60,7 @@ run record in `runs/run07_release.rst`.
 | scan chains | 16, balanced within 10% | 16; shift simulation and chain trace pass on the final netlist | run 7 |
 | global route overflow | none | none | run 7 |
 | detailed route | no violation | 0 violations, 0 antenna violations | run 7 |
-| DRC, LVS | no class of error beyond a stock block's | pass (LVS against the routed database, macros as black boxes) | run 7 |
+| DRC, LVS | no class of error beyond a stock block's | pass (DRC on 87 of the die's 435 windows; LVS against the routed database, macros as black boxes, no device extracted) | run 7 |
 | line and branch coverage | 90% | 99.6% lines, 98.5% branches | run 7 |
 | mutants | all killed | 100%, control 100% | run 7 |
 
