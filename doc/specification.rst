@@ -732,18 +732,19 @@ may differ by about 120 flops.
 The flow swaps each flop for an SDFH scan flop and stitches the chains by
 location with a script of the project, because the stock scan insertion adds
 no lockup latches. A chain that changes clock domain has a lockup latch at
-the change, placed beside the first flop of the new domain. The functional
-SDC times the latch's output from the edge that opens the latch to the next
-edge of the new clock, as little as 250 ps from core_clk to trace_clk,
-while its input has a whole cycle of its own clock, so the long wire of the
-step is kept on the input. The SDFH cells have only a QN output, so each
-chain is stitched from QN to the next SI and the data is inverted at each
-flop. The scan
-shift simulation and the test patterns take each chain's inversion parity
-into account. Clock gates take scan_en on their test enable. The reset
-synchronizer flops are not in the chains. A clock-domain synchronizer's
-second stage always follows its first stage, so that no chain ends on a
-first stage.
+the change, placed beside the last flop of its own clock. The functional SDC
+times the latch's output from the edge that opens the latch to the next edge
+of the new clock. From core_clk that is as little as 250 ps to trace_clk and
+500 ps less 300 ps of uncertainty to apb_pclk, and the core tree has the
+largest insertion delay, so the domains are stitched with core_clk last and
+no chain leaves core_clk. Each domain's serpentine starts at the end nearer
+the last flop of the domain before it. The SDFH cells have only a QN output,
+so each chain is stitched from QN to the next SI and the data is inverted at
+each flop. The scan shift simulation and the test patterns take each chain's
+inversion parity into account. Clock gates take scan_en on their test
+enable. The reset synchronizer flops are not in the chains. A clock-domain
+synchronizer's second stage always follows its first stage, so that no chain
+ends on a first stage.
 
 11.2 Order by clock arrival
 ---------------------------
