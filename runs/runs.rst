@@ -12,11 +12,11 @@ newest last. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, the
 parasitics and ideal clocks in runs 1 and 2. Runs 3 and 4 give the figures
 of the flow's own repair after global routing, with global-route
 parasitics and propagated clocks, setup at SS and hold (in ps) at both
-corners. Runs 5 and 7 give the sign-off run's figures on the routed block, with
+corners. Runs 5, 7 and 8 give the sign-off run's figures on the routed block, with
 extracted parasitics, over both modes and three corners; run 5's DRC count
 covers the 87 of 435 windows that the deck ran on. Areas are standard cells
 without taps, fill or macros, after placement in runs 1 and 2, after the
-tree stage in runs 3 and 4, and on the final database in runs 5 and 7.
+tree stage in runs 3 and 4, and on the final database in runs 5, 7 and 8.
 
 .. table:: Runs of the flow
 
@@ -30,4 +30,5 @@ tree stage in runs 3 and 4, and on the final database in runs 5 and 7.
    5     201518b     GDS, sign-off run   -50.0     -0.12     -2.9  0         0    19,137     run05_routed.rst
    6     42ad77d     global route        see record --        +15   0         --   --         run06_closure_trial.rst
    7     ba8481e     GDS, sign-off run   -126.1    -0.13     +2.4  0         0    18,907     run07_release.rst
+   8     8ad87aa     GDS, sign-off run   -13.8     -0.01     -6.0  0         0    18,905     run08_lockup.rst
    ====  ==========  ==================  ========  ========  ====  ========  ===  =========  ==============================

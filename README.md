@@ -27,6 +27,11 @@ trace_data[21]_reg/SI, by 126.1 ps at SS. Every other check of the sign-off
 passes, with every own check (`runs/run07_release.rst`). The release record
 is `runs/release_1.0.rst`.
 
+Run 8 (commit 8ad87aa, `runs/run08_lockup.rst`) placed the lockup latch
+beside the trace register and ended SIGNOFF OPEN, with setup at that step
+-13.8 ps at SS and hold -6.0 ps at FF on three endpoints of the inbound
+loop group. The table below stays run 7's, the block of this release.
+
 ## Targets and results
 
 Every figure below comes from run 7, one `make signoff
@@ -74,14 +79,18 @@ mutants, gate-level simulation, equivalence, structure, crossings).
 
 Open, each listed in `signoff/pending` with its figure:
 
-- Setup in the functional mode at the scan lockup step of chain 15,
-  -126.1 ps at SS. The lockup latch sits by the chain's last core_clk flop
-  and drives a long wire to trace_data[21]_reg/SI, and the setup check at
-  SI stays timed although scan_en is held low. Run 6 showed it after global
-  route, where it was taken for a figure of the flow alone. The fix is to
-  keep the latch beside the flop that it feeds, or to order the chain so
-  that the clock changes between neighbouring flops, and needs a new run
-  from placement.
+- Setup in the functional mode at the scan lockup step of chain 15, from
+  core_clk to trace_clk. Run 7 missed it by 126.1 ps at SS, with the latch
+  beside the chain's last core_clk flop and a long wire to
+  trace_data[21]_reg/SI. Run 8 put the latch beside that register and
+  missed by 13.8 ps, because the core tree reaches its registers about
+  125 ps later than the trace tree and the functional SDC gives the step
+  only 250 ps from the falling core_clk edge. The flow on main now stitches
+  core_clk's flops last, so that no chain leaves core_clk; a trial of it to
+  global route met the new trace_clk-to-core_clk step with +81.9 ps, and
+  it has not been routed.
+- Hold at FF, -6.0 ps on three SI and D pins of the inbound loop group
+  (run 8), which the ECO stage would repair.
 - The ECO stage on the routed database is not part of the release flow.
   Its route does track assignment on every net and visits every tile in its
   first three passes, so it needs a full detailed route's memory and about
