@@ -691,8 +691,8 @@ section 7.
 group             SS       TT       FF       reason
 ================  =======  =======  =======  ==============================================
 outbound macros   -70 ps   -54.1    -46.2    macro input hold at FF sat at zero before any
-                                             margin, and 46 ps at FF covers the 15 ps hold
-                                             margin with about 30 ps left for skew, which
+                                             margin, and 46 ps at FF covered the hold
+                                             margin, then 15 ps, with 30 ps for skew, which
                                              saves hold buffers at about 80 inputs a macro.
                                              With the loop group, the write path keeps
                                              167 ps of its 207 and other logic into the
@@ -785,6 +785,10 @@ the crossings whose hold the functional constraints cut. The shift step then
 delays the path from each scan input port until it holds 20 ps more than
 the hold margin, because routing took 17.9 ps of the margin at scan_in[5]
 (run 5).
+
+The hold margin is 25 ps. With 15 ps, three endpoints of the early-scheduled
+inbound loop group that met the margin at global route ended at -6.0, -3.0
+and -1.7 ps at FF with extracted wires (run 8), a loss of at least 21 ps.
 
 The hold buffers of a database are counted by the mode and the path class
 that they serve, at FF with the database's parasitics (``make hold-budget``).
