@@ -959,42 +959,55 @@ lies outside the core, has no strap on M5 or M7.
 12.5 Measured drop
 ------------------
 
-The grid was judged on a copy of run 5's final database, with its supply
-wiring rebuilt by the flow's grid script and the signal wiring left as
-routed, and with the sign-off's power and feed points. The drop at the worst
-point of each rail is split by layer below (mV), from OpenROAD's solver.
-Each branch counts its voltage times the fraction of the point's own current
-that passes through it, so the parts add up to the drop.
+The drop at the worst point of each rail is split by layer with
+``make ir-layers``, on the flow's final database, with the sign-off run's
+power of each instance plus the specified macro power and with the feed
+points of the sign-off configuration. OpenROAD's solver writes each supply
+network as a SPICE deck, which is solved again with the sink currents and
+once more with a unit current drawn at the worst point alone. Each resistor
+then counts its voltage times the share of the worst point's own current
+that passes through it, so the parts add up to the drop at that point. A
+share is negative where the workload's current and the point's own flow
+oppose. The solver's worst drop equals the sign-off's ir check on both
+rails. The split of run 8 is given below (mV).
 
 ==========================  ======  ========  ========
 part                        budget  VDD       VSS
 ==========================  ======  ========  ========
-bump entry and spreading    10.0    5.06      10.39
-strap to rail               0.5     0.12      0.13
-via stacks                  0.5     0.72      0.01
-rails                       1.0     1.79      0.06
-macro straps and rails      1.5     0.00      1.61
-total                       14.0    7.69      12.20
+bump entry and spreading    10.0    4.08      8.31
+strap to rail               0.5     0.13      0.19
+via stacks                  0.5     0.82      0.57
+rails                       1.0     4.98      2.90
+macro straps and rails      1.5     -0.05     0.15
+total                       14.0    9.97      12.13
 ==========================  ======  ========  ========
 
-The VDD point is a clock buffer at the end of a row beside outbound bank 0,
-which its rails feed from one side, and the VSS point is the FIFO slice 2
-macro in the south-east corner, 31 um from the last VSS bump column. There
-M8 takes 4.1 mV, M6 2.2, M9 2.0 and M7 1.0. VSS spreading and the macro part
-exceed their shares by 0.5 mV together, which the parts below M5 make up.
+Both worst points are clock buffers of the FIFO macros' subtree
+(clkgroup_206 on VDD, clkgroup_204 on VSS) at x = 273.6 um, at the east end
+of the short rows between the two columns of FIFO macros. The rails there
+take 5.0 mV of VDD's drop
+against their 1.0 mV, which the bump part's 5.9 mV under its share more
+than covers. On VSS, M8 takes 3.4 mV, M9 1.7, M6 1.5 and M7 1.0. Both rails
+are within the limit, VDD by 4.0 mV and VSS by 1.9 mV.
+
+The grid of section 12.4 was first judged on a copy of run 5's final
+database, with its supply wiring rebuilt by the flow's grid script and the
+signal wiring left as routed. There the worst VSS point was the FIFO slice 2
+macro, 31 um from the last VSS bump column, with 1.61 mV in the macro part.
 
 The worst drop of each rail compares with run 5 as follows.
 
-====================================  ==========  ==========
-figure                                VDD         VSS
-====================================  ==========  ==========
-run 5, sign-off                       10.05%      9.72%
-this grid, OpenROAD's solver          1.10%       1.74%
-this grid, sign-off IR check          1.14%       1.72%
-====================================  ==========  ==========
+=============================================  ==========  ==========
+figure                                         VDD         VSS
+=============================================  ==========  ==========
+run 5, sign-off                                10.05%      9.72%
+run 5 with this grid, OpenROAD's solver        1.10%       1.74%
+run 5 with this grid, sign-off IR check        1.14%       1.72%
+run 8, sign-off IR check                       1.42%       1.73%
+=============================================  ==========  ==========
 
-The sign-off's check found the same two points, with 8.0 mV on VDD and
-12.0 mV on VSS, which leaves VSS the 2.0 mV margin of the budget.
+On the copy of run 5, the sign-off's check found 8.0 mV on VDD and 12.0 mV
+on VSS.
 
 Global routing of run 6's tree-stage database under this grid had 2% less
 resource than under run 5's grid on M5, 34% less on M6 and 37% less on M7.

@@ -155,8 +155,9 @@ estimates and what was not checked.
 The project needs the installed `signoff` command (the sign-off), Yosys with
 `read_slang`, OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform in
 `$FLOW_HOME`, Verilator, Icarus Verilog, Python 3, and Debian's `rumur` for
-the Murphi models, and KLayout's Python module (`$PYTHON_EXE`) for the
-layout picture. `build/` should be a link to a scratch folder; nothing
+the Murphi models, KLayout's Python module (`$PYTHON_EXE`) for the
+layout picture, and NumPy and SciPy from the Python package index, which
+`make ir-layers` installs into `build/venv`. `build/` should be a link to a scratch folder; nothing
 there is committed.
 
 ## Rebuilding
@@ -208,10 +209,11 @@ check. Other targets:
 | `make eco` | the repair stage on the routed database (extraction, slew, fanout and hold in both modes), writing `5_4_eco.odb`; finishing reads it only with `ECO_IN_FLOW=1` |
 | `make hold-budget HOLD_RUN="run N"` | hold buffers by mode and path class, their area share and the SLVT share of the final database |
 | `make scan-trace` | the chain list against the netlist, cell by cell |
+| `make ir-layers IR_RUN="run N"` | after `make signoff`, the worst static drop of each rail split by layer against the specification's drop budget |
 | `make unit-cells` | the synthesized cell count of each unit, for the size plan |
 | `make handoff` | the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF per corner, SDC of both modes) and their checks, in `build/handoff` |
 | `make layout-picture` | a PNG of the final GDS: signal metals, the M8 and M9 supply straps and the macro outlines |
-| `make xcheck-fault`, `scan-sim-fault`, `scan-trace-fault`, `check-floorplan-fault`, `clock-report-fault`, `check-cells-fault`, `hold-budget-fault`, `handoff-fault` | each own check on a broken input, which it must fail |
+| `make xcheck-fault`, `scan-sim-fault`, `scan-trace-fault`, `check-floorplan-fault`, `clock-report-fault`, `check-cells-fault`, `hold-budget-fault`, `ir-layers-fault`, `handoff-fault` | each own check on a broken input, which it must fail |
 
 ## Layout
 
@@ -223,7 +225,7 @@ check. Other targets:
 | `model/` | the Python reference model and trace decoder, and the Murphi models |
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | synthesis script, flow settings, and the floorplan, pin, grid, scan, clock tree, shift-step and ECO scripts |
-| `scripts/` | the floorplan and scan check, the clock report and its plan, the cell check, the hold budget, the unit count, the layout picture, and the hand-off views' writers and checks |
+| `scripts/` | the floorplan and scan check, the clock report and its plan, the cell check, the hold budget, the drop split by layer, the unit count, the layout picture, and the hand-off views' writers and checks |
 | `signoff/` | sign-off configuration, the specification's locked limits, pending items |
 | `doc/` | specification, interface specification, review table, integration notes |
 | `tests/` | model tests, four-state and scan benches, fault cases |
