@@ -44,9 +44,9 @@ R4   a slot in the first cycles after  high      the capture stages carry no res
      core_rst_n rises is cleared, and            the bridge starts on psel and penable,    +test=trace_reset,
      an APB transfer whose setup                 holds apb_pready low in reset and         +test=apb_reset
      phase fell in reset hangs                   answers errors itself
-R5   an early offset cannot be built   high      early groups move their sinks upstream,   clock report of the first
-     by adding buffers, and a late               late groups get delay cells on leaf       clock-tree run, open until
-     group pushes the latency past               nets, and insertion delay is the mean     that run exists
+R5   an early offset cannot be built   high      early groups move their sinks upstream,   make clock-report, runs 4
+     by adding buffers, and a late               late groups get delay cells on leaf       to 8 (run 8: 289.0 ps at
+     group pushes the latency past               nets, and insertion delay is the mean     SS)
      350 ps                                      over the registers outside the groups
 R6   with the tracker behind the       medium    the tracker takes all slots with their    +test=byte_accounting
      filter, completions fail an                 literal fields beside the coder, an
@@ -60,13 +60,13 @@ R8   a lookup dropped at a full bank   medium    the drop sets a lost-lookup bit
      and a stuck entry                           by its last completion
 R9   18 bits of request time wrap at   medium    the inbound index is hashed on the        +test=long_latency,
      262 us                                      requester, which leaves 27 bits of time   make model-test
-R10  one offset cannot lie within 15   medium    each group's plan gives its offset per    clock report of the first
-     ps of a single planned value at             corner, and hold-driven offsets are       clock-tree run, open until
-     both SS and FF                              sized at FF                               that run exists
-R11  placed growth near 1.2 puts       medium    the growth is measured at the first       cell-count table of the
-     DICT_DEPTH 16 at about 54,000               placement with scan, and DICT_DEPTH is    first synthesis and
-     cells                                       set from it                               placement in runs/, open
-                                                                                           until those runs exist
+R10  one offset cannot lie within 15   medium    each group's plan gives its offset per    make clock-report, runs 7
+     ps of a single planned value at             corner, and hold-driven offsets are       and 8 (every group within
+     both SS and FF                              sized at FF                               9.5 ps of plan at SS, TT
+                                                                                           and FF)
+R11  placed growth near 1.2 puts       medium    the growth is measured at the first       cell counts of runs 1 to
+     DICT_DEPTH 16 at about 54,000               placement with scan, and DICT_DEPTH is    4 in the run table
+     cells                                       set from it
 R12  a tag reused within two cycles    medium    operations keep arrival order per bank,   make model (tracker_pipeline),
      of its last completion loses its            and a completion does not clear a valid   +test=collision
      new valid bit                               bit set by a younger allocation
@@ -226,10 +226,12 @@ specification, section 5.2).
 
 The tree stage of run 4 gave the first clock report. For R5, the early
 groups were built by moving their sinks upstream, and the insertion delay
-outside the groups was 325.2 ps at SS, within 350 ps. On the routed block
-of run 5 it was 297.1 ps. R10 stays open. On that block the inbound macros
-and both loop groups lie within 15 ps of their plan at SS, TT and FF, which
-shows that one plan per corner can be met, but the outbound macros came out
-22 ps earlier than planned at SS and 20 ps at FF. R11 is answered by the cell counts of runs 1 to 4 in the run table,
-which show the block at 2.8 times its planned size, an open item of its
-own. S5 stays open as a known weakness of the design.
+outside the groups was 325.2 ps at SS, within 350 ps. On the routed blocks
+it was 297.1 ps (run 5) and 289.0 ps (run 8). For R10, run 5's outbound
+macros came out 22 ps earlier than planned at SS and 20 ps at FF. The
+groups have been built from the clock report's own latency reading since
+run 6, and on the routed blocks of runs 7 and 8 every group lies within
+9.5 ps of its plan at SS, TT and FF. R11 is answered by the cell counts of
+runs 1 to 4 in the run table, which show the block at 2.8 times its planned
+size, an open item of its own. S5 stays open as a known weakness of the
+design.
