@@ -786,9 +786,18 @@ delays the path from each scan input port until it holds 20 ps more than
 the hold margin, because routing took 17.9 ps of the margin at scan_in[5]
 (run 5).
 
-The hold margin is 25 ps. With 15 ps, three endpoints of the early-scheduled
-inbound loop group that met the margin at global route ended at -6.0, -3.0
-and -1.7 ps at FF with extracted wires (run 8), a loss of at least 21 ps.
+The hold margin is 15 ps, and the clock pins of the loop groups' registers
+carry 28 ps of hold uncertainty in place of 8 ps during both repairs of the
+functional mode, the tree stage's and global routing's. From the
+global-route estimate to the sign-off run, paths into inbound bank 2's loop
+registers lost up to 28.3 ps of hold slack at FF, which left three of them
+at -6.0, -3.0 and -1.7 ps, while the other endpoints lost at most 24.8 ps
+and 99% of them less than 12 ps (run 8). The loop groups' feed wires came
+out up to 10 ps later and the rest of the tree up to 16 ps earlier than
+estimated. A margin of 25 ps on every endpoint instead put 18,929 hold
+buffers into the tree stage and the shift step, against 3,411 at 15 ps,
+and still left the worst of those paths at 26.4 ps at global route
+(run 9).
 
 The hold buffers of a database are counted by the mode and the path class
 that they serve, at FF with the database's parasitics (``make hold-budget``).

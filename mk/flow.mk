@@ -51,7 +51,7 @@ $(FLOW_KEYS)/global.key:    KEY_FILES = flow/scan_stitch.tcl
 $(FLOW_KEYS)/place.key:     KEY_FILES =
 $(FLOW_KEYS)/cts.key:       KEY_FILES = flow/clock_prepare.tcl flow/clock_plan.tcl flow/clock_schedule.tcl flow/scan_order.tcl
 $(FLOW_KEYS)/shift.key:     KEY_FILES = flow/shift_hold.tcl constraints/shift.sdc
-$(FLOW_KEYS)/grt.key:       KEY_FILES =
+$(FLOW_KEYS)/grt.key:       KEY_FILES = flow/loop_hold.tcl
 $(FLOW_KEYS)/route.key:     KEY_FILES =
 $(FLOW_KEYS)/final.key:     KEY_FILES = flow/final_prepare.tcl
 
