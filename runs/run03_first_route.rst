@@ -24,13 +24,13 @@ The tree uses SLVT BUFx12 on the M5 wire model. The tree stage's clock
 report (``make clock-measure``, placement parasitics, no derates) gave the
 figures below.
 
-==========  =================  ==============  =================
-corner      core_clk insertion core_clk skew   trace_clk skew
-==========  =================  ==============  =================
-SS          324.9 ps           123.0 ps        101.0 ps
-TT          252.7 ps           99.4 ps         84.8 ps
-FF          214.8 ps           86.6 ps         76.7 ps
-==========  =================  ==============  =================
+==========  ==================  ==============  =================
+corner      core_clk insertion  core_clk skew   trace_clk skew
+==========  ==================  ==============  =================
+SS          324.9 ps            123.0 ps        101.0 ps
+TT          252.7 ps            99.4 ps         84.8 ps
+FF          214.8 ps            86.6 ps         76.7 ps
+==========  ==================  ==============  =================
 
 Insertion meets the 350 ps limit, and skew misses the 80 ps one at SS. The
 bulk of the core_clk registers lies between 280 and 362 ps at SS. Fifteen

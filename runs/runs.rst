@@ -9,26 +9,28 @@ Navelwort-TRC runs
 Every run of the physical flow that decided something is listed below,
 newest last. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, the
 10% macro derate and the specification's uncertainty, from placement
-parasitics and ideal clocks in runs 1 and 2. Runs 3 and 4 give the figures
-of the flow's own repair after global routing, with global-route
+parasitics and ideal clocks in runs 1 and 2. Runs 3, 4 and 9 give the
+figures of the flow's own repair after global routing, with global-route
 parasitics and propagated clocks, setup at SS and hold (in ps) at both
 corners. Runs 5, 7 and 8 give the sign-off run's figures on the routed block, with
 extracted parasitics, over both modes and three corners; run 5's DRC count
 covers the 87 of 435 windows that the deck ran on. Areas are standard cells
 without taps, fill or macros, after placement in runs 1 and 2, after the
-tree stage in runs 3 and 4, and on the final database in runs 5, 7 and 8.
+tree stage in runs 3 and 4, after global route in run 9, and on the final
+database in runs 5, 7 and 8.
 
 .. table:: Runs of the flow
 
-   ====  ==========  ==================  ========  ========  ====  ========  ===  =========  ==============================
-   run   commit      stage reached       WNS ps    TNS ns    hold  overflow  DRC  area um2   record
-   ====  ==========  ==================  ========  ========  ====  ========  ===  =========  ==============================
-   1     see record  detailed placement  -68       -18.4     --    --        --   19,893     run01_trial_placement.rst
-   2     2ed579e     detailed placement  -21.8     -0.13     --    --        --   17,404     run02_depth8_placement.rst
-   3     e43eec8     global route        +2.0      0         +9.2  0         --   18,927     run03_first_route.rst
-   4     2598ecb     global route        +1.2      0         +15   0         --   19,079     run04_route_memory.rst
-   5     201518b     GDS, sign-off run   -50.0     -0.12     -2.9  0         0    19,137     run05_routed.rst
-   6     42ad77d     global route        see record --        +15   0         --   --         run06_closure_trial.rst
-   7     ba8481e     GDS, sign-off run   -126.1    -0.13     +2.4  0         0    18,907     run07_release.rst
-   8     8ad87aa     GDS, sign-off run   -13.8     -0.01     -6.0  0         0    18,905     run08_lockup.rst
-   ====  ==========  ==================  ========  ========  ====  ========  ===  =========  ==============================
+   ===  ==========  ==================  ==========  ======  =====  ========  ===  ========  ==========================
+   run  commit      stage reached       WNS ps      TNS ns  hold   overflow  DRC  area um2  record
+   ===  ==========  ==================  ==========  ======  =====  ========  ===  ========  ==========================
+   1    see record  detailed placement  -68         -18.4   --     --        --   19,893    run01_trial_placement.rst
+   2    2ed579e     detailed placement  -21.8       -0.13   --     --        --   17,404    run02_depth8_placement.rst
+   3    e43eec8     global route        +2.0        0       +9.2   0         --   18,927    run03_first_route.rst
+   4    2598ecb     global route        +1.2        0       +15    0         --   19,079    run04_route_memory.rst
+   5    201518b     GDS, sign-off run   -50.0       -0.12   -2.9   0         0    19,137    run05_routed.rst
+   6    42ad77d     global route        see record  --      +15    0         --   --        run06_closure_trial.rst
+   7    ba8481e     GDS, sign-off run   -126.1      -0.13   +2.4   0         0    18,907    run07_release.rst
+   8    8ad87aa     GDS, sign-off run   -13.8       -0.01   -6.0   0         0    18,905    run08_lockup.rst
+   9    8f6e1f5     global route        +40.1       0       +17.2  0         --   20,017    run09_hold_margin.rst
+   ===  ==========  ==================  ==========  ======  =====  ========  ===  ========  ==========================
