@@ -30,7 +30,8 @@ is `runs/release_1.0.rst`.
 Run 8 (commit 8ad87aa, `runs/run08_lockup.rst`) placed the lockup latch
 beside the trace register and ended SIGNOFF OPEN, with setup at that step
 -13.8 ps at SS and hold -6.0 ps at FF on three endpoints of the inbound
-loop group. The table below stays run 7's, the block of this release.
+loop group. Run 9 (`runs/run09_hold_margin.rst`) was stopped after global
+route. The table below stays run 7's, the block of this release.
 
 ## Targets and results
 
@@ -85,12 +86,17 @@ Open, each listed in `signoff/pending` with its figure:
   trace_data[21]_reg/SI. Run 8 put the latch beside that register and
   missed by 13.8 ps, because the core tree reaches its registers about
   125 ps later than the trace tree and the functional SDC gives the step
-  only 250 ps from the falling core_clk edge. The flow on main now stitches
-  core_clk's flops last, so that no chain leaves core_clk; a trial of it to
-  global route met the new trace_clk-to-core_clk step with +81.9 ps, and
-  it has not been routed.
-- Hold at FF, -6.0 ps on three SI and D pins of the inbound loop group
-  (run 8), which the ECO stage would repair.
+  only 250 ps from the falling core_clk edge. The flow now stitches
+  core_clk's flops last, so that no chain leaves core_clk. Run 9 built it
+  to global route, where the new trace_clk-to-core_clk step read +82.0 ps
+  setup and +18.8 ps hold (`runs/run09_hold_margin.rst`); it has not been
+  routed.
+- Hold at FF, -6.0 ps on three SI and D pins of inbound bank 2's loop
+  registers (run 8). Their capture clock comes through the loop group's
+  long feed wire, which routed up to 10 ps later than the global-route
+  estimate at FF. Run 9's 25 ps hold margin on every endpoint put 19,350
+  hold buffers into the block and was stopped. The flow now raises only
+  the loop registers' hold uncertainty, to 28 ps, during repair.
 - The ECO stage on the routed database is not part of the release flow.
   Its route does track assignment on every net and visits every tile in its
   first three passes, so it needs a full detailed route's memory and about
