@@ -178,7 +178,7 @@ nominal latency by planned offsets of at most 120 ps either way, and each
 offset must lie within 15 ps of its plan at each corner. The offset table
 is written by ``make clock-report`` from the final database with its
 extraction, one corner a session and without the OCV derates, into the
-generated file scripts/clock_groups.rst, beside its generator. The tables below are run 7's.
+generated file scripts/clock_groups.rst, beside its generator. The tables below are run 10's.
 
 The nominal latency is the insertion delay of the registers and FIFO
 macro clock pins outside the groups, and skew is the spread of those
@@ -187,12 +187,12 @@ latencies, in ps. Both are limited at SS, to 350 ps and 80 ps.
 =========  ======  =====  =========  ====  ======
 clock      corner  sinks  insertion  skew  result
 =========  ======  =====  =========  ====  ======
-core_clk   SS      17934  289.6      56.5  pass
-core_clk   TT      17934  226.5      51.1  pass
-core_clk   FF      17934  192.0      49.0  pass
-trace_clk  SS      835    159.3      21.9  pass
-trace_clk  TT      835    123.3      19.6  pass
-trace_clk  FF      835    104.2      18.3  pass
+core_clk   SS      17933  290.4      76.9  pass
+core_clk   TT      17933  227.0      68.4  pass
+core_clk   FF      17933  192.5      64.9  pass
+trace_clk  SS      836    159.7      24.2  pass
+trace_clk  TT      836    123.9      21.4  pass
+trace_clk  FF      836    104.9      20.7  pass
 =========  ======  =====  =========  ====  ======
 
 Each group's offset is its mean latency less the nominal latency at the
@@ -201,18 +201,18 @@ same corner, in ps, and the plan is given by scripts/clock_offsets.tcl.
 ===============  ======  =======  =====  ========  ==========  ======
 group            corner  nominal  plan   achieved  difference  result
 ===============  ======  =======  =====  ========  ==========  ======
-outbound_macros  SS      289.6    -70.0  -68.6     +1.4        pass
-outbound_macros  TT      226.5    -54.1  -52.0     +2.1        pass
-outbound_macros  FF      192.0    -46.2  -43.5     +2.7        pass
-inbound_macros   SS      289.6    -70.0  -69.8     +0.2        pass
-inbound_macros   TT      226.5    -52.5  -50.4     +2.1        pass
-inbound_macros   FF      192.0    -43.4  -40.5     +2.9        pass
-outbound_loop    SS      289.6    -30.0  -24.2     +5.8        pass
-outbound_loop    TT      226.5    -22.4  -14.5     +7.9        pass
-outbound_loop    FF      192.0    -19.1  -9.6      +9.5        pass
-inbound_loop     SS      289.6    -30.0  -23.9     +6.1        pass
-inbound_loop     TT      226.5    -20.4  -15.3     +5.1        pass
-inbound_loop     FF      192.0    -15.9  -11.1     +4.8        pass
+outbound_macros  SS      290.4    -70.0  -69.3     +0.7        pass
+outbound_macros  TT      227.0    -54.1  -55.6     -1.5        pass
+outbound_macros  FF      192.5    -46.2  -48.7     -2.5        pass
+inbound_macros   SS      290.4    -70.0  -65.7     +4.3        pass
+inbound_macros   TT      227.0    -52.5  -47.8     +4.7        pass
+inbound_macros   FF      192.5    -43.4  -38.6     +4.8        pass
+outbound_loop    SS      290.4    -30.0  -22.6     +7.4        pass
+outbound_loop    TT      227.0    -22.4  -12.9     +9.5        pass
+outbound_loop    FF      192.5    -19.1  -8.1      +11.0       pass
+inbound_loop     SS      290.4    -30.0  -29.8     +0.2        pass
+inbound_loop     TT      227.0    -20.4  -20.8     -0.4        pass
+inbound_loop     FF      192.5    -15.9  -16.3     -0.4        pass
 ===============  ======  =======  =====  ========  ==========  ======
 
 The reason for each offset is the path class that sets it, and the slack
@@ -222,10 +222,10 @@ class that pays gives up the offset at every corner.
 ===============  ==================================  =============  ==================================
 group            set by                              slack bought   paid by
 ===============  ==================================  =============  ==================================
-outbound_macros  macro input hold                    43.5 ps at FF  write path, read register to macro
-inbound_macros   macro input hold                    40.5 ps at FF  write path, read register to macro
-outbound_loop    write path, read register to macro  24.2 ps at SS  read path, macro to read register
-inbound_loop     write path, read register to macro  23.9 ps at SS  read path, macro to read register
+outbound_macros  macro input hold                    48.7 ps at FF  write path, read register to macro
+inbound_macros   macro input hold                    38.6 ps at FF  write path, read register to macro
+outbound_loop    write path, read register to macro  22.6 ps at SS  read path, macro to read register
+inbound_loop     write path, read register to macro  29.8 ps at SS  read path, macro to read register
 ===============  ==================================  =============  ==================================
 
 8 Estimates
@@ -263,7 +263,7 @@ ends only, sees more drop than the block's report gives. At chip level the drop 
 the integrator divides the chip's IR budget between the chip grid and the
 block, and the block's measured drop is given in its sign-off report.
 
-The sign-off's static IR check of run 7, at the workload's 119.8 mW at TT
+The sign-off's static IR check of run 10, at the workload's 119.8 mW at TT
 (66.1 mW of it in the macros, an estimate, section 8), gave the drops
 below from these feed points, in mV, against a limit of 2% of 0.7 V on
 each rail.
@@ -271,8 +271,8 @@ each rail.
 =====  ====  =====  ==========================================
 rail   mV    share  worst place
 =====  ====  =====  ==========================================
-VDD    9.9   1.42%  clock group buffer at (273.6, 55.9) um
-VSS    13.0  1.85%  clock group buffer at (273.6, 27.5) um
+VDD    10.1  1.44%  clock group buffer at (273.6, 55.9) um
+VSS    12.6  1.79%  clock group buffer at (273.6, 27.5) um
 =====  ====  =====  ==========================================
 
 10 Integration requirements
@@ -365,23 +365,23 @@ the SPEF of the corner and the hand-off SDC without derates, and times the
 model in a wrapper under the same budgets, each moved by its reference
 register's clock arrival. trace_rst_n, apb_presetn and scan_out are bounded
 only by set_max_delay without a clock, which a model does not carry, and
-are left to flat timing. The worst port slacks of run 7 are given below,
+are left to flat timing. The worst port slacks of run 10 are given below,
 in ps.
 
 ======  ===========  ============  ==========  ===========
 corner  setup, flat  setup, model  hold, flat  hold, model
 ======  ===========  ============  ==========  ===========
-SS      190.2        190.2         31.6        31.6
-TT      334.5        334.5         26.5        26.5
-FF      410.5        410.5         15.4        15.4
+SS      194.3        194.3         29.1        29.1
+TT      339.6        339.6         27.3        27.3
+FF      417.6        417.6         19.2        19.2
 ======  ===========  ============  ==========  ===========
 
-The inputs agree to 0.1 ps at every port. The model keeps one delay for
-the early and the late path of each output arc, and counts the port net's
-wire capacitance on the output pin as well as in its tables, so at the
-outputs it reads 4.4 to 11.8 ps pessimistic for setup and 9.5 to 33.8 ps
-optimistic for hold over the three corners (run 7; 8.9 to 39.0 ps in run
-5). Hold at the block's
+The inputs agree within the check's 3 ps at every port. The model keeps
+one delay for the early and the late path of each output arc, and counts
+the port net's wire capacitance on the output pin as well as in its
+tables, so at the outputs it reads 4.4 to 11.7 ps pessimistic for setup
+and 9.4 to 34.4 ps optimistic for hold over the three corners (run 10;
+9.5 to 33.8 ps in run 7). Hold at the block's
 outputs must therefore be timed flat at the chip, or given 40 ps of
 margin there. The slacks are without derates and so differ from the
 sign-off run's.
@@ -430,21 +430,21 @@ Hold buffers are the delay cells that the tree stage, the shift step and
 the global route's repair insert for hold, and the delay cells at the scan
 input ports. ``make hold-budget`` sorts them by the mode and path class
 whose hold they serve, at the fast corner with the flow's extraction of
-the final database. The figures of run 7 are given below.
+the final database. The figures of run 10 are given below.
 
 ==============================  =====  =======  =========  =========
 path class                      mode   buffers  area um2   cell area
 ==============================  =====  =======  =========  =========
-scan inputs (SI, lockup D)      shift  879      64.1       0.34%
+scan inputs (SI, lockup D)      shift  1,955    142.5      0.75%
 register data pins              shift  339      24.7       0.13%
-macro inputs                    func   1,099    80.1       0.42%
-paths from input ports          func   1,016    74.1       0.39%
-register data pins              func   428      31.2       0.17%
-all                                    3,761    274.2      1.45%
+macro inputs                    func   1,120    81.6       0.43%
+paths from input ports          func   1,047    76.3       0.40%
+register data pins              func   508      37.0       0.19%
+all                                    4,969    362.2      1.91%
 ==============================  =====  =======  =========  =========
 
-The limit is 8% of the cell area. 10,383 of the 128,594 standard cells
-(8.07%) are SLVT, against at most 28%, and no hold buffer is SLVT. In run 5,
+The limit is 8% of the cell area. 10,361 of the 129,778 standard cells
+(7.98%) are SLVT, against at most 28%, and no hold buffer is SLVT. In run 5,
 before the scan chains were ordered by clock arrival, the block held
 13,468 hold buffers (5.13%), 9,895 of them on scan inputs.
 

@@ -1,6 +1,6 @@
 # Navelwort-TRC
 
-Release 1.0, built by run 7 (commit ba8481e), not signed off: one setup miss is open. The release run's verdict is quoted in `runs/release_1.0.rst`.
+Release 1.1, built by run 10 (flow of commit 7129ec1, RTL of commit 24cf2d2), signed off: its sign-off run ended `SIGNOFF PASS navelwort_trc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, with every own check passed. The release run's verdict is quoted in `runs/release_1.1.rst`.
 
 Navelwort-TRC is the PCIe transaction trace compressor for one x16 Gen5 root
 port. Each 1.0 GHz core cycle it takes up to four TLP headers from the
@@ -12,100 +12,83 @@ records into 256-bit words. The words cross to the 800 MHz trace clock in a
 four-macro FIFO and leave by valid/ready. Rules and counters sit behind a
 32-bit APB. The block is implemented flat in ASAP7 (`navelwort_trc`).
 
-![Routed block of run 7: signal metals, M8 and M9 supply straps, macro outlines](runs/run07_layout.png)
+![Routed block of run 10: signal metals, M8 and M9 supply straps, macro outlines](runs/run10_layout.png)
 
-The picture shows run 7's GDS: the signal metals M2 to M7, the M8 and M9
+The picture shows run 10's GDS: the signal metals M2 to M7, the M8 and M9
 supply straps and the outlines of the ten register-file macros (six
 tag-table macros along the bottom left, four FIFO macros at the right
 edge).
 
-Run 7 is the block of this release. Its sign-off run and the release run
-(`signoff run --release`) both ended SIGNOFF FAIL, the release run with 28
-checks passed and slack failed, on one miss: setup in the functional mode on one of 40,085
-endpoints, the scan chain's crossing from core_clk to trace_clk at
-trace_data[21]_reg/SI, by 126.1 ps at SS. Every other check of the sign-off
-passes, with every own check (`runs/run07_release.rst`). The release record
-is `runs/release_1.0.rst`.
-
-Run 8 (commit 8ad87aa, `runs/run08_lockup.rst`) placed the lockup latch
-beside the trace register and ended SIGNOFF OPEN, with setup at that step
--13.8 ps at SS and hold -6.0 ps at FF on three endpoints of the inbound
-loop group. Run 9 (`runs/run09_hold_margin.rst`) was stopped after global
-route. The table below stays run 7's, the block of this release.
+Run 10 is the block of this release (`runs/run10_signoff.rst`). Its
+sign-off run passed every check, with every own check beside it. It
+differs from run 8 in two places: the scan chains take core_clk's flops
+last, so that no chain leaves core_clk, and the loop registers' clock pins
+carry 28 ps of hold uncertainty during hold repair. Release 1.0 was run 7,
+which missed setup at one scan lockup step (`runs/release_1.0.rst`); runs
+8 and 9 are recorded in `runs/`.
 
 ## Targets and results
 
-Every figure below comes from run 7, one `make signoff
-SIGNOFF_FLAGS=--record HOLD_RUN="run 7"` of commit ba8481e (RTL of commit
-24cf2d2) in a clean checkout with an empty `build/`, unless its row names
-another run. The sign-off run's figures are in `runs/signoff.csv` and the
-run record in `runs/run07_release.rst`.
+Every figure below comes from run 10, one `make signoff
+SIGNOFF_FLAGS=--record HOLD_RUN="run 10"` (RTL of commit 24cf2d2), unless
+its row names another run. The build folder started empty at commit
+8f6e1f5, and synthesis to placement, whose inputs did not change, were kept
+by their content keys. The sign-off run's figures are in `runs/signoff.csv`
+and the run record in `runs/run10_signoff.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS, TT and FF, func | met with extracted parasitics | -126.1, -48.5 and -6.9 ps on one endpoint, the scan lockup step scan_lockup_15_401 to trace_data[21]_reg/SI; every other endpoint met | run 7 |
-| setup, shift | met | +982.7 ps at SS | run 7 |
-| hold, func and shift, SS to FF | met | func +6.8 ps, shift +2.4 ps, both at FF | run 7 |
-| slew, capacitance, fanout | 0.25 ns, the Liberty limits, 32 | 0.224 ns at SS, none over | run 7 |
-| clock slew | 60 ps | 27.8 ps at TT | run 7 |
-| core_clk insertion delay at SS | at most 350 ps | 289.6 ps | run 7, `make clock-report` |
-| skew outside the groups at SS | at most 80 ps | 56.5 ps core_clk, 21.9 ps trace_clk | run 7, `make clock-report` |
-| group offsets | within 120 ps, and 15 ps of plan | within 9.5 ps of plan at SS, TT and FF (`scripts/clock_groups.rst`) | run 7, `make clock-report` |
-| port register skew | 50 ps core_clk, 62.5 ps trace_clk | 15.4 and 15.9 ps at SS | run 7 |
-| static IR drop | at most 2% per rail | 1.42% VDD (9.9 mV), 1.85% VSS (13.0 mV), from bump points on the M9 straps | run 7 |
-| power at TT, workload | | 119.8 mW, 66.1 mW of it in the macros (an estimate) | run 7 |
-| trace drain under sustained load | 100% | 100% | run 7, bench |
-| placed standard cells | about 48,000 (requirements' estimate, a miss: specification, section 8) | 128,594 on the final database | run 7 |
-| synthesized cells | 45,000 planned | 121,805 | run 7 |
+| setup at SS, TT and FF, func | met with extracted parasitics | +31.9, +77.7 and +87.0 ps | run 10 |
+| setup, shift | met | +982.6 ps at SS | run 10 |
+| hold, func and shift, SS to FF | met | +7.3 ps at FF in both modes | run 10 |
+| slew, capacitance, fanout | 0.25 ns, the Liberty limits, 32 | 0.237 ns at SS, none over | run 10 |
+| clock slew | 60 ps | 26.9 ps at TT | run 10 |
+| core_clk insertion delay at SS | at most 350 ps | 290.4 ps | run 10, `make clock-report` |
+| skew outside the groups at SS | at most 80 ps | 76.9 ps core_clk, 24.2 ps trace_clk | run 10, `make clock-report` |
+| group offsets | within 120 ps, and 15 ps of plan | within 11.0 ps of plan at SS, TT and FF (`scripts/clock_groups.rst`) | run 10, `make clock-report` |
+| port register skew | 50 ps core_clk, 62.5 ps trace_clk | 16.6 and 12.4 ps at SS | run 10 |
+| static IR drop | at most 2% per rail | 1.44% VDD (10.1 mV), 1.79% VSS (12.6 mV), from bump points on the M9 straps | run 10 |
+| power at TT, workload | | 119.8 mW, 66.1 mW of it in the macros (an estimate) | run 10 |
+| trace drain under sustained load | 100% | 100% | run 10, bench |
+| placed standard cells | about 48,000 (requirements' estimate, a miss: specification, section 8) | 129,778 on the final database | run 10 |
+| synthesized cells | 45,000 planned | 121,805 | run 10 |
 | DICT_DEPTH | 8 to 32, nearest 48,000 cells | 8 | set after run 1 |
-| starting utilization | 52% | 52.76% | run 7, `make check-cells` |
-| final utilization | | 55.81% | run 7 |
+| starting utilization | 52% | 52.76% | run 10, `make check-cells` |
+| final utilization | | 56.04% | run 10 |
 | outline | 2:1, long side north, 41,200 to 41,300 um2 | 287.28 x 143.64 um, 41,265 um2 | frozen |
-| SLVT share | at most 28% of cells | 8.07% | run 7 |
-| hold buffers | under 8% of cell area | 1.45% (3,761 buffers) | run 7, `make hold-budget` |
-| scan chains | 16, balanced within 10% | 16; shift simulation and chain trace pass on the final netlist | run 7 |
-| global route overflow | none | none | run 7 |
-| detailed route | no violation | 0 violations, 0 antenna violations | run 7 |
-| DRC, LVS | no class of error beyond a stock block's | pass (DRC on 87 of the die's 435 windows; LVS against the routed database, macros as black boxes, no device extracted) | run 7 |
-| line and branch coverage | 90% | 99.6% lines, 98.5% branches | run 7 |
-| mutants | all killed | 100%, control 100% | run 7 |
+| SLVT share | at most 28% of cells | 7.98% | run 10 |
+| hold buffers | under 8% of cell area | 1.91% (4,969 buffers) | run 10, `make hold-budget` |
+| scan chains | 16, balanced within 10% | 16 of 1,226 to 1,227 flops; shift simulation and chain trace pass on the final netlist | run 10 |
+| global route overflow | none | none | run 10 |
+| detailed route | no violation | 0 violations | run 10 |
+| DRC, LVS | no class of error beyond a stock block's | pass (DRC deck of 258 rules; LVS against the routed database, macros as black boxes, no device extracted) | run 10 |
+| line and branch coverage | 90% | 99.6% lines, 98.5% branches | run 10 |
+| mutants | all killed | 100%, control 100% | run 10 |
 
 ## Status
 
-Closed by run 7: setup of the APB register read, hold in both modes at
-every corner, slew, capacitance and fanout, clock slew, skew and the four
-clock groups' offsets, static IR drop, the hold-buffer budget, DRC, LVS
-and every function check of the sign-off (lock, design, bench, coverage,
-mutants, gate-level simulation, equivalence, structure, crossings).
+Closed by run 10: setup and hold in both modes at every corner, slew,
+capacitance and fanout, clock slew, skew and the four clock groups'
+offsets, static IR drop, the hold-buffer budget, DRC, LVS and every
+function check of the sign-off (lock, design, bench, coverage, mutants,
+gate-level simulation, equivalence, structure, crossings). The setup miss
+of runs 7 and 8 at the scan lockup step from core_clk to trace_clk is gone
+with the step itself, and the hold misses of run 8 on inbound bank 2's
+loop registers are repaired before routing by the loop registers' wider
+hold uncertainty.
 
-Open, each listed in `signoff/pending` with its figure:
+Open, each listed in `signoff/pending` or below with its figure:
 
-- Setup in the functional mode at the scan lockup step of chain 15, from
-  core_clk to trace_clk. Run 7 missed it by 126.1 ps at SS, with the latch
-  beside the chain's last core_clk flop and a long wire to
-  trace_data[21]_reg/SI. Run 8 put the latch beside that register and
-  missed by 13.8 ps, because the core tree reaches its registers about
-  125 ps later than the trace tree and the functional SDC gives the step
-  only 250 ps from the falling core_clk edge. The flow now stitches
-  core_clk's flops last, so that no chain leaves core_clk. Run 9 built it
-  to global route, where the new trace_clk-to-core_clk step read +82.0 ps
-  setup and +18.8 ps hold (`runs/run09_hold_margin.rst`); it has not been
-  routed.
-- Hold at FF, -6.0 ps on three SI and D pins of inbound bank 2's loop
-  registers (run 8). Their capture clock comes through the loop group's
-  long feed wire, which routed up to 10 ps later than the global-route
-  estimate at FF. Run 9's 25 ps hold margin on every endpoint put 19,350
-  hold buffers into the block and was stopped. The flow now raises only
-  the loop registers' hold uncertainty, to 28 ps, during repair.
 - The ECO stage on the routed database is not part of the release flow.
   Its route does track assignment on every net and visits every tile in its
   first three passes, so it needs a full detailed route's memory and about
   a third of its time; no trial of it has completed on this block.
-- The hand-off Liberty models read outputs up to 33.8 ps optimistic for
-  hold against flat timing (run 7), so the chip must time hold at the
-  block's outputs flat or keep 40 ps of margin there (integration notes,
-  section 11).
-- Size. The block holds 128,594 placed cells (run 7) against the
+- The hand-off Liberty models keep one delay per output arc, and read the
+  outputs 18.9 to 34.4 ps optimistic for hold at SS, 13.0 to 21.5 ps at TT
+  and 9.4 to 14.3 ps at FF against flat timing (run 10), so the chip must
+  time hold at the block's outputs flat or keep 40 ps of margin there
+  (integration notes, section 11).
+- Size. The block holds 129,778 placed cells (run 10) against the
   requirements' estimate of about 48,000, at the smallest dictionary depth.
   The size plan gives the measured count by unit with its reasons
   (specification, section 8). This is a miss against the estimate, not
@@ -137,9 +120,9 @@ utilization (specification, section 9.1):
 
 `make handoff` builds the views from the final database into
 `build/handoff/` and checks each one (integration notes, sections 6 and
-11). Run 7's views were built and checked as listed below.
+11). Run 10's views were built and checked as listed below.
 
-| view | files | check on run 7 |
+| view | files | check on run 10 |
 |---|---|---|
 | GDS | `navelwort_trc.gds` | labels read by the LEF check |
 | LEF | `navelwort_trc.lef` | 963 signal pins and 2 supply pins match 965 netlist ports and 967 GDS labels |
@@ -163,27 +146,28 @@ The project needs the installed `signoff` command (the sign-off), Yosys with
 `$FLOW_HOME`, Verilator, Icarus Verilog, Python 3, and Debian's `rumur` for
 the Murphi models, KLayout's Python module (`$PYTHON_EXE`) for the
 layout picture, and NumPy and SciPy from the Python package index, which
-`make ir-layers` installs into `build/venv`. `build/` should be a link to a scratch folder; nothing
-there is committed.
+`make ir-layers` installs into `build/venv`. `build/` should be a link to
+a scratch folder; nothing there is committed.
 
 ## Rebuilding
 
 `make signoff` builds the block from an empty `build/` to GDS and runs the
-sign-off and the own checks. Run 7's stage times were as follows.
+sign-off and the own checks. The stage times were as follows, from run 9
+up to placement and run 10 from the tree stage on.
 
 | stage | wall time |
 |---|---|
 | synthesis | 5 min |
-| floorplan to placement | 15 min |
-| tree stage and shift step | 40 min |
-| global route | 13 min |
-| detailed route | 3 h 53 min |
+| floorplan to placement | 14 min |
+| tree stage and shift step | 39 min |
+| global route | 11 min |
+| detailed route | 3 h 8 min |
 | fill and finishing | 10 min |
-| sign-off run and own checks | 25 min |
+| sign-off run and own checks | 33 min |
 
-The stages run with 8 threads and the detailed route with 6. The whole `make signoff` took about 5 h 45 min.
+The stages run with 8 threads and the detailed route with 6. The whole `make signoff` takes about 5 h.
 
-Detailed routing peaked at 48.8 GB resident with 6 threads (run 7), so on a 48 GB
+Detailed routing peaked at 48.8 GB resident with 6 threads (runs 7 and 10), so on a 48 GB
 machine it must run alone, with swap space as a guard. `make handoff`
 then takes about 22 minutes on 2 threads.
 
