@@ -26,9 +26,11 @@ the flow's stages.
 commit 190fb44 with run 10's build, beside the second sign-off run of
 ``make signoff``. It ended::
 
-    RELEASE_VERDICT
+    SIGNOFF PASS navelwort_trc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-RELEASE_TEXT
+Every check passed under the release bars, the record check among them
+(the figures of ``runs/signoff.csv``). No project fault is listed, so the
+faults check did not apply.
 
 3 Hand-off views
 ================

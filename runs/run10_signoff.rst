@@ -129,8 +129,23 @@ register data pins            func   508      37.0
 ===============
 
 ``make ir-layers IR_RUN="run 10"`` split the worst drop of each rail on
-the final database with the sign-off run's instance power. Its figures are
-in section 12.5 of the specification.
+the final database with the sign-off run's instance power, in mV. Both
+worst points are clock group buffers at x = 273.6 um, as in run 8.
+
+==========================  ======  ========  ========
+part                        budget  VDD       VSS
+==========================  ======  ========  ========
+bump entry and spreading    10.0    4.08      8.31
+strap to rail               0.5     0.14      0.19
+via stacks                  0.5     0.86      0.50
+rails                       1.0     5.03      3.41
+macro straps and rails      1.5     -0.05     0.15
+total                       14.0    10.06     12.56
+==========================  ======  ========  ========
+
+The rails exceed their share on both rails (5.03 and 3.41 mV against
+1.0), which the bump part covers on VDD but not on VSS, where 1.44 mV of
+the 2.0 mV margin is used.
 
 5 Verdicts
 ==========
