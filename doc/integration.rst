@@ -178,7 +178,7 @@ nominal latency by planned offsets of at most 120 ps either way, and each
 offset must lie within 15 ps of its plan at each corner. The offset table
 is written by ``make clock-report`` from the final database with its
 extraction, one corner a session and without the OCV derates, into the
-generated file scripts/clock_groups.rst, beside its generator. The tables below are run 10's.
+generated file scripts/clock_groups.rst, beside its generator. The tables below are run 11's.
 
 The nominal latency is the insertion delay of the registers and FIFO
 macro clock pins outside the groups, and skew is the spread of those
@@ -187,12 +187,12 @@ latencies, in ps. Both are limited at SS, to 350 ps and 80 ps.
 =========  ======  =====  =========  ====  ======
 clock      corner  sinks  insertion  skew  result
 =========  ======  =====  =========  ====  ======
-core_clk   SS      17933  290.4      76.9  pass
-core_clk   TT      17933  227.0      68.4  pass
-core_clk   FF      17933  192.5      64.9  pass
-trace_clk  SS      836    159.7      24.2  pass
-trace_clk  TT      836    123.9      21.4  pass
-trace_clk  FF      836    104.9      20.7  pass
+core_clk   SS      17933  290.4      75.9  pass
+core_clk   TT      17933  227.0      67.3  pass
+core_clk   FF      17933  192.5      63.7  pass
+trace_clk  SS      836    159.3      24.2  pass
+trace_clk  TT      836    123.6      21.4  pass
+trace_clk  FF      836    104.6      20.8  pass
 =========  ======  =====  =========  ====  ======
 
 Each group's offset is its mean latency less the nominal latency at the
@@ -201,16 +201,16 @@ same corner, in ps, and the plan is given by scripts/clock_offsets.tcl.
 ===============  ======  =======  =====  ========  ==========  ======
 group            corner  nominal  plan   achieved  difference  result
 ===============  ======  =======  =====  ========  ==========  ======
-outbound_macros  SS      290.4    -70.0  -69.3     +0.7        pass
-outbound_macros  TT      227.0    -54.1  -55.6     -1.5        pass
-outbound_macros  FF      192.5    -46.2  -48.7     -2.5        pass
-inbound_macros   SS      290.4    -70.0  -65.7     +4.3        pass
-inbound_macros   TT      227.0    -52.5  -47.8     +4.7        pass
-inbound_macros   FF      192.5    -43.4  -38.6     +4.8        pass
-outbound_loop    SS      290.4    -30.0  -22.6     +7.4        pass
-outbound_loop    TT      227.0    -22.4  -12.9     +9.5        pass
-outbound_loop    FF      192.5    -19.1  -8.1      +11.0       pass
-inbound_loop     SS      290.4    -30.0  -29.8     +0.2        pass
+outbound_macros  SS      290.4    -70.0  -69.0     +1.0        pass
+outbound_macros  TT      227.0    -54.1  -55.3     -1.2        pass
+outbound_macros  FF      192.5    -46.2  -48.4     -2.2        pass
+inbound_macros   SS      290.4    -70.0  -65.5     +4.5        pass
+inbound_macros   TT      227.0    -52.5  -47.4     +5.1        pass
+inbound_macros   FF      192.5    -43.4  -38.3     +5.1        pass
+outbound_loop    SS      290.4    -30.0  -23.0     +7.0        pass
+outbound_loop    TT      227.0    -22.4  -13.3     +9.1        pass
+outbound_loop    FF      192.5    -19.1  -8.5      +10.6       pass
+inbound_loop     SS      290.4    -30.0  -29.9     +0.1        pass
 inbound_loop     TT      227.0    -20.4  -20.8     -0.4        pass
 inbound_loop     FF      192.5    -15.9  -16.3     -0.4        pass
 ===============  ======  =======  =====  ========  ==========  ======
@@ -222,10 +222,10 @@ class that pays gives up the offset at every corner.
 ===============  ==================================  =============  ==================================
 group            set by                              slack bought   paid by
 ===============  ==================================  =============  ==================================
-outbound_macros  macro input hold                    48.7 ps at FF  write path, read register to macro
-inbound_macros   macro input hold                    38.6 ps at FF  write path, read register to macro
-outbound_loop    write path, read register to macro  22.6 ps at SS  read path, macro to read register
-inbound_loop     write path, read register to macro  29.8 ps at SS  read path, macro to read register
+outbound_macros  macro input hold                    48.4 ps at FF  write path, read register to macro
+inbound_macros   macro input hold                    38.3 ps at FF  write path, read register to macro
+outbound_loop    write path, read register to macro  23.0 ps at SS  read path, macro to read register
+inbound_loop     write path, read register to macro  29.9 ps at SS  read path, macro to read register
 ===============  ==================================  =============  ==================================
 
 8 Estimates
@@ -263,7 +263,7 @@ ends only, sees more drop than the block's report gives. At chip level the drop 
 the integrator divides the chip's IR budget between the chip grid and the
 block, and the block's measured drop is given in its sign-off report.
 
-The sign-off's static IR check of run 10, at the workload's 119.8 mW at TT
+The sign-off's static IR check of run 11, at the workload's 119.8 mW at TT
 (66.1 mW of it in the macros, an estimate, section 8), gave the drops
 below from these feed points, in mV, against a limit of 2% of 0.7 V on
 each rail.
@@ -365,37 +365,37 @@ the SPEF of the corner and the hand-off SDC without derates, and times the
 model in a wrapper under the same budgets, each moved by its reference
 register's clock arrival. trace_rst_n, apb_presetn and scan_out are bounded
 only by set_max_delay without a clock, which a model does not carry, and
-are left to flat timing. The worst port slacks of run 10 are given below,
+are left to flat timing. The worst port slacks of run 11 are given below,
 in ps.
 
 ======  ===========  ============  ==========  ===========
 corner  setup, flat  setup, model  hold, flat  hold, model
 ======  ===========  ============  ==========  ===========
-SS      194.3        194.3         29.1        29.1
-TT      339.6        339.6         27.3        27.3
-FF      417.6        417.6         19.2        19.2
+SS      193.0        193.0         29.5        29.5
+TT      337.9        337.9         27.6        27.6
+FF      414.8        414.8         19.4        19.4
 ======  ===========  ============  ==========  ===========
 
 The inputs agree within the check's 3 ps at every port. The model keeps
 one delay for the early and the late path of each output arc, and counts
 the port net's wire capacitance on the output pin as well as in its
 tables, so at the outputs it reads 4.4 to 11.7 ps pessimistic for setup
-and 9.4 to 34.4 ps optimistic for hold over the three corners (run 10;
+and 9.4 to 34.4 ps optimistic for hold over the three corners (run 11;
 9.5 to 33.8 ps in run 7). Hold at the block's
 outputs must therefore be timed flat at the chip, or given 40 ps of
 margin there. The slacks are without derates and so differ from the
 sign-off run's.
 
 Each check is seen to fail on a broken copy of its view by ``make
-handoff-fault``, as listed below for run 7.
+handoff-fault``, as listed below for run 11.
 
 =================  ======================================  ==============================================
 target             broken copy                             failing line
 =================  ======================================  ==============================================
 handoff-lef-fault  LEF with trace_ready renamed            FAIL LEF pin trace_ready_n is no port of the
                    trace_ready_n                           netlist
-handoff-lib-fault  TT model with trace_valid's             FAIL TT setup trace_valid: model 412.4 ps,
-                   clock-to-output arc 50 ps slower        flat 468.6 ps, -56.2 ps apart, over 45.0
+handoff-lib-fault  TT model with trace_valid's             FAIL TT setup trace_valid: model 418.1 ps,
+                   clock-to-output arc 50 ps slower        flat 475.5 ps, -57.3 ps apart, over 45.0
 handoff-sdc-fault  func SDC naming trace_ready_n           FAIL func: Warning 366: navelwort_trc.func.sdc
                                                            line 86, port 'trace_ready_n' not found.
 =================  ======================================  ==============================================
@@ -419,9 +419,9 @@ have changed. One view is rebuilt by naming its file, for example
 ``make $PWD/build/handoff/navelwort_trc.ss.lib``. The views of another
 results folder are built without the flow by ``make handoff
 BUILD=folder HANDOFF_DB_DIR=results``, and ``make handoff-clean`` removes
-the views and the checks' work files. A whole build of run 7's views and
-checks took 22 minutes on two threads, by the sum of its step times
-(1,298 s). Run 5's build needed at most 4.7 GB of memory.
+the views and the checks' work files. A whole build of run 11's views and
+checks took 29 minutes on two threads, by the sum of its step times
+(1,757 s), beside the sign-off run. Run 5's build needed at most 4.7 GB of memory.
 
 12 Hold budget
 ==============
@@ -430,14 +430,14 @@ Hold buffers are the delay cells that the tree stage, the shift step and
 the global route's repair insert for hold, and the delay cells at the scan
 input ports. ``make hold-budget`` sorts them by the mode and path class
 whose hold they serve, at the fast corner with the flow's extraction of
-the final database. The figures of run 10 are given below.
+the final database. The figures of run 11 are given below.
 
 ==============================  =====  =======  =========  =========
 path class                      mode   buffers  area um2   cell area
 ==============================  =====  =======  =========  =========
-scan inputs (SI, lockup D)      shift  1,955    142.5      0.75%
+scan inputs (SI, lockup D)      shift  1,941    141.5      0.74%
 register data pins              shift  339      24.7       0.13%
-macro inputs                    func   1,120    81.6       0.43%
+macro inputs                    func   1,134    82.7       0.44%
 paths from input ports          func   1,047    76.3       0.40%
 register data pins              func   508      37.0       0.19%
 all                                    4,969    362.2      1.91%

@@ -978,17 +978,17 @@ then counts its voltage times the share of the worst point's own current
 that passes through it, so the parts add up to the drop at that point. A
 share is negative where the workload's current and the point's own flow
 oppose. The solver's worst drop equals the sign-off's ir check on both
-rails. The split of run 8 is given below (mV).
+rails. The split of run 11 is given below (mV).
 
 ==========================  ======  ========  ========
 part                        budget  VDD       VSS
 ==========================  ======  ========  ========
 bump entry and spreading    10.0    4.08      8.31
-strap to rail               0.5     0.13      0.19
-via stacks                  0.5     0.82      0.57
-rails                       1.0     4.98      2.90
+strap to rail               0.5     0.14      0.19
+via stacks                  0.5     0.86      0.50
+rails                       1.0     5.03      3.41
 macro straps and rails      1.5     -0.05     0.15
-total                       14.0    9.97      12.13
+total                       14.0    10.07     12.56
 ==========================  ======  ========  ========
 
 Both worst points are clock buffers of the FIFO macros' subtree
@@ -997,7 +997,7 @@ of the short rows between the two columns of FIFO macros. The rails there
 take 5.0 mV of VDD's drop
 against their 1.0 mV, which the bump part's 5.9 mV under its share more
 than covers. On VSS, M8 takes 3.4 mV, M9 1.7, M6 1.5 and M7 1.0. Both rails
-are within the limit, VDD by 4.0 mV and VSS by 1.9 mV.
+are within the limit, VDD by 3.9 mV and VSS by 1.4 mV.
 
 The grid of section 12.4 was first judged on a copy of run 5's final
 database, with its supply wiring rebuilt by the flow's grid script and the
@@ -1013,6 +1013,7 @@ run 5, sign-off                                10.05%      9.72%
 run 5 with this grid, OpenROAD's solver        1.10%       1.74%
 run 5 with this grid, sign-off IR check        1.14%       1.72%
 run 8, sign-off IR check                       1.42%       1.73%
+run 11, sign-off IR check                      1.44%       1.79%
 =============================================  ==========  ==========
 
 On the copy of run 5, the sign-off's check found 8.0 mV on VDD and 12.0 mV

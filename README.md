@@ -1,6 +1,6 @@
 # Navelwort-TRC
 
-Release 1.1, built by run 10 (flow of commit 7129ec1, RTL of commit 24cf2d2), signed off: its sign-off run ended `SIGNOFF PASS navelwort_trc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, with every own check passed. The release run's verdict is quoted in `runs/release_1.1.rst`.
+Release 1.2, built by run 11 (commit 90f1fc2 in a clean checkout with an empty build folder; flow of commit 7129ec1, RTL of commit 24cf2d2), signed off: its sign-off run ended `SIGNOFF PASS navelwort_trc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, with every own check passed. The release run's verdict is quoted in `runs/release_1.2.rst`.
 
 Navelwort-TRC is the PCIe transaction trace compressor for one x16 Gen5 root
 port. Each 1.0 GHz core cycle it takes up to four TLP headers from the
@@ -12,62 +12,62 @@ records into 256-bit words. The words cross to the 800 MHz trace clock in a
 four-macro FIFO and leave by valid/ready. Rules and counters sit behind a
 32-bit APB. The block is implemented flat in ASAP7 (`navelwort_trc`).
 
-![Routed block of run 10: signal metals, M8 and M9 supply straps, macro outlines](runs/run10_layout.png)
+![Routed block of run 11: signal metals, M8 and M9 supply straps, macro outlines](runs/run11_layout.png)
 
-The picture shows run 10's GDS: the signal metals M2 to M7, the M8 and M9
+The picture shows run 11's GDS: the signal metals M2 to M7, the M8 and M9
 supply straps and the outlines of the ten register-file macros (six
 tag-table macros along the bottom left, four FIFO macros at the right
 edge).
 
-Run 10 is the block of this release (`runs/run10_signoff.rst`). Its
-sign-off run passed every check, with every own check beside it. It
-differs from run 8 in two places: the scan chains take core_clk's flops
-last, so that no chain leaves core_clk, and the loop registers' clock pins
-carry 28 ps of hold uncertainty during hold repair. Release 1.0 was run 7,
-which missed setup at one scan lockup step (`runs/release_1.0.rst`); runs
-8 and 9 are recorded in `runs/`.
+Run 11 is the block of this release (`runs/run11_release.rst`). It is
+one `make signoff` from an empty build folder of the flow and RTL that
+run 10 built, and its sign-off run passed every check, with every own
+check beside it. Run 10 differs from run 8 in two places: the scan chains
+take core_clk's flops last, so that no chain leaves core_clk, and the loop
+registers' clock pins carry 28 ps of hold uncertainty during hold repair.
+Release 1.1 was run 10 (`runs/release_1.1.rst`), and release 1.0 was run
+7, which missed setup at one scan lockup step (`runs/release_1.0.rst`).
 
 ## Targets and results
 
-Every figure below comes from run 10, one `make signoff
-SIGNOFF_FLAGS=--record HOLD_RUN="run 10"` (RTL of commit 24cf2d2), unless
-its row names another run. The build folder started empty at commit
-8f6e1f5, and synthesis to placement, whose inputs did not change, were kept
-by their content keys. The sign-off run's figures are in `runs/signoff.csv`
-and the run record in `runs/run10_signoff.rst`.
+Every figure below comes from run 11, one `make signoff
+SIGNOFF_FLAGS=--record HOLD_RUN="run 11"` of commit 90f1fc2 in a fresh
+clone whose build folder started empty, unless its row names another run.
+The sign-off run's figures are in `runs/signoff.csv` and the run record in
+`runs/run11_release.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS, TT and FF, func | met with extracted parasitics | +31.9, +77.7 and +87.0 ps | run 10 |
-| setup, shift | met | +982.6 ps at SS | run 10 |
-| hold, func and shift, SS to FF | met | +7.3 ps at FF in both modes | run 10 |
-| slew, capacitance, fanout | 0.25 ns, the Liberty limits, 32 | 0.237 ns at SS, none over | run 10 |
-| clock slew | 60 ps | 26.9 ps at TT | run 10 |
-| core_clk insertion delay at SS | at most 350 ps | 290.4 ps | run 10, `make clock-report` |
-| skew outside the groups at SS | at most 80 ps | 76.9 ps core_clk, 24.2 ps trace_clk | run 10, `make clock-report` |
-| group offsets | within 120 ps, and 15 ps of plan | within 11.0 ps of plan at SS, TT and FF (`scripts/clock_groups.rst`) | run 10, `make clock-report` |
-| port register skew | 50 ps core_clk, 62.5 ps trace_clk | 16.6 and 12.4 ps at SS | run 10 |
-| static IR drop | at most 2% per rail | 1.44% VDD (10.1 mV), 1.79% VSS (12.6 mV), from bump points on the M9 straps | run 10 |
-| power at TT, workload | | 119.8 mW, 66.1 mW of it in the macros (an estimate) | run 10 |
-| trace drain under sustained load | 100% | 100% | run 10, bench |
-| placed standard cells | about 48,000 (requirements' estimate, a miss: specification, section 8) | 129,778 on the final database | run 10 |
-| synthesized cells | 45,000 planned | 121,805 | run 10 |
+| setup at SS, TT and FF, func | met with extracted parasitics | +28.6, +76.6 and +86.1 ps | run 11 |
+| setup, shift | met | +4,631 ps at SS | run 11 |
+| hold, func and shift, SS to FF | met | +7.9 ps at FF in both modes | run 11 |
+| slew, capacitance, fanout | 0.25 ns, the Liberty limits, 32 | 0.234 ns at SS, none over | run 11 |
+| clock slew | 60 ps | 26.8 ps at TT | run 11 |
+| core_clk insertion delay at SS | at most 350 ps | 290.4 ps | run 11, `make clock-report` |
+| skew outside the groups at SS | at most 80 ps | 75.9 ps core_clk, 24.2 ps trace_clk | run 11, `make clock-report` |
+| group offsets | within 120 ps, and 15 ps of plan | within 10.6 ps of plan at SS, TT and FF (`scripts/clock_groups.rst`) | run 11, `make clock-report` |
+| port register skew | 50 ps core_clk, 62.5 ps trace_clk | 16.7 and 12.2 ps at SS | run 11 |
+| static IR drop | at most 2% per rail | 1.44% VDD (10.1 mV), 1.79% VSS (12.6 mV), from bump points on the M9 straps | run 11 |
+| power at TT, workload | | 119.8 mW, 66.1 mW of it in the macros (an estimate) | run 11 |
+| trace drain under sustained load | 100% | 100% | run 11, bench |
+| placed standard cells | about 48,000 (requirements' estimate, a miss: specification, section 8) | 129,778 on the final database | run 11 |
+| synthesized cells | 45,000 planned | 121,805 | run 11 |
 | DICT_DEPTH | 8 to 32, nearest 48,000 cells | 8 | set after run 1 |
-| starting utilization | 52% | 52.76% | run 10, `make check-cells` |
-| final utilization | | 56.04% | run 10 |
+| starting utilization | 52% | 52.76% | run 11, `make check-cells` |
+| final utilization | | 56.04% | run 11 |
 | outline | 2:1, long side north, 41,200 to 41,300 um2 | 287.28 x 143.64 um, 41,265 um2 | frozen |
-| SLVT share | at most 28% of cells | 7.98% | run 10 |
-| hold buffers | under 8% of cell area | 1.91% (4,969 buffers) | run 10, `make hold-budget` |
-| scan chains | 16, balanced within 10% | 16 of 1,226 to 1,227 flops; shift simulation and chain trace pass on the final netlist | run 10 |
-| global route overflow | none | none | run 10 |
-| detailed route | no violation | 0 violations | run 10 |
-| DRC, LVS | no class of error beyond a stock block's | pass (DRC deck of 258 rules; LVS against the routed database, macros as black boxes, no device extracted) | run 10 |
-| line and branch coverage | 90% | 99.6% lines, 98.5% branches | run 10 |
-| mutants | all killed | 100%, control 100% | run 10 |
+| SLVT share | at most 28% of cells | 7.98% | run 11 |
+| hold buffers | under 8% of cell area | 1.91% (4,969 buffers) | run 11, `make hold-budget` |
+| scan chains | 16, balanced within 10% | 16 of 1,226 to 1,227 flops; shift simulation and chain trace pass on the final netlist | run 11 |
+| global route overflow | none | none | run 11 |
+| detailed route | no violation | 0 violations | run 11 |
+| DRC, LVS | no class of error beyond a stock block's | pass (DRC deck of 258 rules; LVS against the routed database, macros as black boxes, no device extracted) | run 11 |
+| line and branch coverage | 90% | 99.6% lines, 98.5% branches | run 11 |
+| mutants | all killed | 100%, control 100% | run 11 |
 
 ## Status
 
-Closed by run 10: setup and hold in both modes at every corner, slew,
+Closed by run 11: setup and hold in both modes at every corner, slew,
 capacitance and fanout, clock slew, skew and the four clock groups'
 offsets, static IR drop, the hold-buffer budget, DRC, LVS and every
 function check of the sign-off (lock, design, bench, coverage, mutants,
@@ -85,16 +85,23 @@ Open, each listed in `signoff/pending` or below with its figure:
   a third of its time; no trial of it has completed on this block.
 - The hand-off Liberty models keep one delay per output arc, and read the
   outputs 18.9 to 34.4 ps optimistic for hold at SS, 13.0 to 21.5 ps at TT
-  and 9.4 to 14.3 ps at FF against flat timing (run 10), so the chip must
+  and 9.4 to 14.3 ps at FF against flat timing (run 11), so the chip must
   time hold at the block's outputs flat or keep 40 ps of margin there
   (integration notes, section 11).
-- Size. The block holds 129,778 placed cells (run 10) against the
+- Size. The block holds 129,778 placed cells (run 11) against the
   requirements' estimate of about 48,000, at the smallest dictionary depth.
   The size plan gives the measured count by unit with its reasons
   (specification, section 8). This is a miss against the estimate, not
   against a limit: the sign-off's size check passes.
 - The tag-table bank queues drop lookups at a sustained two completions per
   cycle to one bank (design review S5); drops are counted and recovered.
+- Hold buffers on scan inputs. 1,137 of the 1,941 scan input hold buffers
+  sit on the scan inputs of the loop registers, because the 28 ps hold
+  uncertainty on their clock pins applies to every path that they
+  capture, and the tree stage's repair times the scan inputs under the
+  functional constraints. The uncertainty is needed only on their
+  functional inputs. The cost is about 83 um2, 0.44% of cell area, within the 8%
+  budget (run 11's hold budget).
 
 ## RTL freeze
 
@@ -120,9 +127,9 @@ utilization (specification, section 9.1):
 
 `make handoff` builds the views from the final database into
 `build/handoff/` and checks each one (integration notes, sections 6 and
-11). Run 10's views were built and checked as listed below.
+11). Run 11's views were built and checked as listed below.
 
-| view | files | check on run 10 |
+| view | files | check on run 11 |
 |---|---|---|
 | GDS | `navelwort_trc.gds` | labels read by the LEF check |
 | LEF | `navelwort_trc.lef` | 963 signal pins and 2 supply pins match 965 netlist ports and 967 GDS labels |
@@ -152,22 +159,22 @@ a scratch folder; nothing there is committed.
 ## Rebuilding
 
 `make signoff` builds the block from an empty `build/` to GDS and runs the
-sign-off and the own checks. The stage times were as follows, from run 9
-up to placement and run 10 from the tree stage on.
+sign-off and the own checks. The stage times of run 11, which started
+from an empty build folder, were as follows.
 
 | stage | wall time |
 |---|---|
-| synthesis | 5 min |
+| synthesis | 6 min |
 | floorplan to placement | 14 min |
-| tree stage and shift step | 39 min |
+| tree stage and shift step | 37 min |
 | global route | 11 min |
-| detailed route | 3 h 8 min |
-| fill and finishing | 10 min |
-| sign-off run and own checks | 33 min |
+| detailed route | 3 h 17 min |
+| fill and finishing | 8 min |
+| sign-off run and own checks | 52 min, beside the release run and `make handoff` |
 
 The stages run with 8 threads and the detailed route with 6. The whole `make signoff` takes about 5 h.
 
-Detailed routing peaked at 48.8 GB resident with 6 threads (runs 7 and 10), so on a 48 GB
+Detailed routing peaked at 48.9 GB resident with 6 threads (run 11), so on a 48 GB
 machine it must run alone, with swap space as a guard. `make handoff`
 then takes about 22 minutes on 2 threads.
 
