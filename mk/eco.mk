@@ -14,13 +14,14 @@ eco: $(FLOW_RESULTS)/5_4_eco.odb
 # Settings
 # ----------------------------------------------------------------------
 
-# The parasitics are extracted, so the margins need cover only the wires
-# of the nets that the stage adds or changes. Hold keeps the flow's
-# HOLD_SLACK_MARGIN.
+# On run 10's routed block the stage's extracted timing gave the sign-off
+# run's worst setup at SS and FF and its worst hold at FF, so the margins
+# need cover only the estimated wires of the nets that the stage changes
 ECO_THREADS       := 4
 ECO_SLEW_MARGIN   := 10
 ECO_CAP_MARGIN    := 10
 ECO_SETUP_MARGIN  := 10
+ECO_HOLD_MARGIN   := 5
 
 # The setup repair stops the session on the routed block (ODB-0445 from
 # its undo journal), so it is left off
@@ -31,6 +32,7 @@ ECO_SETTINGS := NUM_CORES=$(ECO_THREADS) \
   ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
   ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
   ECO_REPAIR_SETUP=$(ECO_REPAIR_SETUP) \
+  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
   SHIFT_SDC=$(CURDIR)/constraints/shift.sdc
 
 # ----------------------------------------------------------------------
@@ -50,12 +52,14 @@ $(FLOW_KEYS)/eco.key: $(FLOW_KEYS)/route.key
 $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_KEYS)/eco.key $(FLOW_RESULTS)/5_2_route.odb
 	$(call timed,eco,$(ECO_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
 
-# The stage's incremental route takes up the whole block, like the
-# detailed route, and no trial of it has yet completed (runs/run06), so
-# finishing reads the detailed route with its filler cells unless
-# ECO_IN_FLOW is 1, in which case 5_route.odb is a copy of 5_4_eco.odb.
-# The choice is part of the key that finishing follows.
-ECO_IN_FLOW := 0
+# Finishing reads the stage's database. On a block that needs no repair
+# the stage keeps the routed wires and only fills, in 21 min (run 10's
+# routed database). A repair brings an incremental route that takes up the
+# whole block like the detailed route, and no such route has completed on
+# this block (run 6's record). ECO_IN_FLOW 0 leaves the stage out, and
+# finishing then reads the detailed route with its filler cells. The
+# choice is part of the key that finishing follows.
+ECO_IN_FLOW := 1
 $(FLOW_KEYS)/eco.key: private KEY_EXTRA = $(ECO_SETTINGS) ECO_IN_FLOW=$(ECO_IN_FLOW)
 
 ifeq ($(ECO_IN_FLOW),1)
