@@ -465,6 +465,7 @@ must cover them where they matter.
   average power.
 - The RC corners. The kit's extraction rules hold one model, so the three
   SPEF files are one extraction and the corners differ only in the cells.
-- The repair stage on the routed database (``make eco``). It is not part
-  of the release flow, because its route needs a whole machine for about a
-  third of the detailed route's time (runs/run07_release.rst).
+- The repair stage on the routed database (``make eco``) in a whole
+  build. It is in the flow after release 1.2, whose block was built
+  without it, and it has run only on a copy of run 10's routed database,
+  where it found nothing to repair.

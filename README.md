@@ -79,10 +79,12 @@ hold uncertainty.
 
 Open, each listed in `signoff/pending` or below with its figure:
 
-- The ECO stage on the routed database is not part of the release flow.
-  Its route does track assignment on every net and visits every tile in its
-  first three passes, so it needs a full detailed route's memory and about
-  a third of its time; no trial of it has completed on this block.
+- The ECO stage on the routed database is in the flow from the commit
+  after the release, and no whole `make signoff` has built it yet. On a
+  copy of run 10's routed database it found nothing to repair and only
+  filled the block, in 21 min (`runs/run11_release.rst`). When it does
+  repair, its route needs a full detailed route's memory, and no such
+  route has completed on this block.
 - The hand-off Liberty models keep one delay per output arc, and read the
   outputs 18.9 to 34.4 ps optimistic for hold at SS, 13.0 to 21.5 ps at TT
   and 9.4 to 14.3 ps at FF against flat timing (run 11), so the chip must
@@ -172,7 +174,7 @@ from an empty build folder, were as follows.
 | fill and finishing | 8 min |
 | sign-off run and own checks | 52 min, beside the release run and `make handoff` |
 
-The stages run with 8 threads and the detailed route with 6. The whole `make signoff` takes about 5 h.
+The ECO stage, which run 11 did not include, adds about 21 min where it finds nothing to repair. The stages run with 8 threads and the detailed route with 6. The whole `make signoff` takes about 5 h.
 
 Detailed routing peaked at 48.9 GB resident with 6 threads (run 11), so on a 48 GB
 machine it must run alone, with swap space as a guard. `make handoff`
@@ -203,7 +205,7 @@ check. Other targets:
 | `make clock-measure` | the same on the tree stage, from which the groups' plan is taken |
 | `make check-cells` | hold-buffer area, SLVT share and utilization of the final database |
 | `make early` | `signoff run --early` on the placed database |
-| `make eco` | the repair stage on the routed database (extraction, slew, fanout and hold in both modes), writing `5_4_eco.odb`; finishing reads it only with `ECO_IN_FLOW=1` |
+| `make eco` | the repair stage on the routed database (extraction, slew, fanout and hold in both modes, each only where it fails), writing `5_4_eco.odb`, which finishing reads unless `ECO_IN_FLOW=0` |
 | `make hold-budget HOLD_RUN="run N"` | hold buffers by mode and path class, their area share and the SLVT share of the final database |
 | `make scan-trace` | the chain list against the netlist, cell by cell |
 | `make ir-layers IR_RUN="run N"` | after `make signoff`, the worst static drop of each rail split by layer against the specification's drop budget |
