@@ -19,7 +19,8 @@ ci: model-test ci-signoff ci-place early check-floorplan
 # The block is built to GDS first. The sign-off run and the own checks
 # then run side by side, and a failure of one is listed without stopping
 # the others.
-OWN_CHECKS    := check-floorplan scan-sim scan-trace xcheck clock-report check-cells hold-budget
+OWN_CHECKS     = check-floorplan scan-sim scan-trace xcheck clock-report check-cells hold-budget \
+                 $(if $(filter 1,$(ECO_IN_FLOW)),eco-wires)
 SIGNOFF_FLAGS ?=
 
 signoff: final

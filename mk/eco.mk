@@ -6,7 +6,7 @@
 # read only where that file has set them
 ifdef FLOW_RESULTS
 
-.PHONY: eco eco-check
+.PHONY: eco eco-check eco-wires eco-wires-fault eco-trial
 
 eco: $(FLOW_RESULTS)/5_4_eco.odb
 
@@ -39,7 +39,7 @@ ECO_SETTINGS := NUM_CORES=$(ECO_THREADS) \
 # Content key
 # ----------------------------------------------------------------------
 
-$(FLOW_KEYS)/eco.key: KEY_FILES = flow/eco.tcl constraints/shift.sdc
+$(FLOW_KEYS)/eco.key: KEY_FILES = flow/eco_extract.tcl flow/eco.tcl constraints/shift.sdc
 $(FLOW_KEYS)/eco.key: KEY_UNTIL = Finishing
 $(FLOW_KEYS)/eco.key: $(FLOW_KEYS)/route.key
 
@@ -48,8 +48,10 @@ $(FLOW_KEYS)/eco.key: $(FLOW_KEYS)/route.key
 # ----------------------------------------------------------------------
 
 # The route stage keeps its own 5_2_route.odb, and the stage writes
-# 5_4_eco.odb beside it.
+# 5_4_eco.odb beside it. The extraction has a session of its own, since
+# it drops the router's patches from the wires in memory.
 $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_KEYS)/eco.key $(FLOW_RESULTS)/5_2_route.odb
+	$(call timed,eco_extract,run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract)
 	$(call timed,eco,$(ECO_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
 
 # Finishing reads the stage's database. On a block that needs no repair
@@ -71,8 +73,43 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_KEYS)/eco.key $(FLOW_RESULTS)/5_2_route.odb
 endif
 
 # ----------------------------------------------------------------------
-# Check
+# Checks
 # ----------------------------------------------------------------------
+
+# Every net that the stage did not route again keeps its routed wire,
+# patches included
+eco_wires = openroad -no_init -no_splash -threads 1 -python -exit $(CURDIR)/scripts/eco_wires.py \
+  --before $(1) --after $(2) --rerouted $(3)
+
+eco-wires: $(FLOW_RESULTS)/5_4_eco.odb
+	$(call eco_wires,$(FLOW_RESULTS)/5_2_route.odb,$<,$(FLOW_WORK)/reports/5_4_eco_rerouted.txt)
+
+# The check must fail on a routed block saved after its extraction
+ECO_FAULT := $(FLOW_WORK)/eco_fault
+
+eco-wires-fault: $(FLOW_RESULTS)/5_2_route.odb
+	@mkdir -p $(ECO_FAULT)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/faults/eco_patches_dropped.tcl RUN_LOG_NAME_STEM=eco_patches_dropped \
+	  ECO_FAULT_SOURCE=$< ECO_FAULT_DB=$(ECO_FAULT)/5_4_eco.odb > $(ECO_FAULT)/fault.log 2>&1
+	@: > $(ECO_FAULT)/rerouted.txt
+	@if $(call eco_wires,$<,$(ECO_FAULT)/5_4_eco.odb,$(ECO_FAULT)/rerouted.txt) > $(ECO_FAULT)/check.log 2>&1; then \
+	  echo "eco-wires-fault: a block without its patches passed"; exit 1; fi
+	@grep -E '^(patches|FAIL)' $(ECO_FAULT)/check.log
+
+# A routed block with every hold chain into the first pins of one
+# tag-table macro removed, for a trial of the stage's repair. It is
+# written beside the flow's results and never read by the flow.
+ECO_TRIAL       := $(FLOW_WORK)/eco_trial
+ECO_TRIAL_MACRO := u_tracker.u_inbound_bank0.u_sram.u_macro
+ECO_TRIAL_PINS  := 8
+
+eco-trial: $(FLOW_RESULTS)/5_2_route.odb
+	@mkdir -p $(ECO_TRIAL)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/faults/eco_hold_removed.tcl RUN_LOG_NAME_STEM=eco_hold_removed \
+	  ECO_TRIAL_SOURCE=$< ECO_TRIAL_DB=$(ECO_TRIAL)/5_2_route.odb \
+	  ECO_TRIAL_MACRO=$(ECO_TRIAL_MACRO) ECO_TRIAL_PINS=$(ECO_TRIAL_PINS) > $(ECO_TRIAL)/eco_hold_removed.log 2>&1 \
+	  || { tail -n 5 $(ECO_TRIAL)/eco_hold_removed.log; exit 1; }
+	@grep '^eco trial' $(ECO_TRIAL)/eco_hold_removed.log
 
 # Both modes at each corner with one corner loaded a session, which the
 # fast corner's hold needs
