@@ -70,9 +70,10 @@ unit-cells:
 
 # Hold buffers by mode and path class at FF. The functional and shift SDCs
 # cannot share a session, so the budget runs in two. HOLD_RUN names the
-# run in the report.
+# run in the report, and the checkout's commit stands in for it.
 HOLD_WORK     := $(BUILD)/checks/hold
-HOLD_RUN      ?=
+HOLD_COMMIT   := $(shell git rev-parse --short HEAD 2>/dev/null)
+HOLD_RUN      ?= $(if $(HOLD_COMMIT),commit $(HOLD_COMMIT),a build outside git)
 HOLD_DB       ?= $(FLOW_RESULTS)/6_final.odb
 HOLD_SPEF     ?= $(FLOW_RESULTS)/6_final.spef
 HOLD_FAULT_DB ?= $(FLOW_RESULTS)/3_place.odb

@@ -185,7 +185,7 @@ clock-report: $(FLOW_RESULTS)/6_final.gds
 	  cat $(CLOCK_WORK)/clock_report_$$corner.txt; \
 	done; \
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_table \
-	  CLOCK_TABLE=$(CLOCK_WORK)/clock_groups.rst \
+	  CLOCK_TABLE=$(CLOCK_WORK)/clock_groups.rst CLOCK_BUILD=$(abspath $(BUILD)) CLOCK_BUILD_NAME=$(BUILD) \
 	  CLOCK_TABLE_REPORTS="$(foreach corner,$(CLOCK_CORNERS),$(CLOCK_WORK)/clock_report_$(corner).txt)" > /dev/null || failed=1; \
 	exit $$failed
 

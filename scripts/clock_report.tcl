@@ -148,8 +148,11 @@ if {[info exists ::env(CLOCK_TABLE)] && $::env(CLOCK_TABLE) ne ""} {
     lappend reason_rows [list $group [dict get $spec sets] $bought [dict get $spec costs]]
   }
 
-  set database [dict get $reports SS database]
-  set source "the parasitics of [dict get $reports SS parasitics]"
+  # Files in the build folder are named from the repository
+  set build [file normalize $::env(CLOCK_BUILD)]
+  set database [string map [list $build/ $::env(CLOCK_BUILD_NAME)/] [dict get $reports SS database]]
+  set parasitics [string map [list $build/ $::env(CLOCK_BUILD_NAME)/] [dict get $reports SS parasitics]]
+  set source "the parasitics of $parasitics"
   if {[dict get $reports SS parasitics] eq "placement"} {
     set source "placement estimates"
   }
