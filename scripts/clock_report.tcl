@@ -149,7 +149,7 @@ if {[info exists ::env(CLOCK_TABLE)] && $::env(CLOCK_TABLE) ne ""} {
   }
 
   # Files in the build folder are named from the repository
-  set build [file normalize $::env(CLOCK_BUILD)]
+  set build [file dirname [file normalize $::env(CLOCK_BUILD)/flow]]
   set database [string map [list $build/ $::env(CLOCK_BUILD_NAME)/] [dict get $reports SS database]]
   set parasitics [string map [list $build/ $::env(CLOCK_BUILD_NAME)/] [dict get $reports SS parasitics]]
   set source "the parasitics of $parasitics"
