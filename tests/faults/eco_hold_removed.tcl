@@ -1,13 +1,15 @@
 # ----------------------------------------------------------------------
-# eco_hold_removed.tcl  Routed block with macro hold chains removed
+# eco_hold_removed.tcl  Routed block with scan hold chains removed
 # ----------------------------------------------------------------------
 
-# The ECO stage must repair the block written here. Every hold buffer
-# chain into the first ECO_TRIAL_PINS address and data pins of one
-# tag-table macro is removed, and each pin is joined again to the net
-# that fed its chain. The joined nets keep global routes and lose their
-# wires, so the stage has hold misses to repair and open nets to route.
+# The ECO stage must repair the block written here. The hold buffer
+# chains into the scan inputs of the first ECO_TRIAL_PINS registers whose
+# names begin with ECO_TRIAL_PREFIX are removed, and each scan input is
+# joined again to the net that fed its chain. The joined nets keep global
+# routes and lose their wires, so the stage has shift hold misses to
+# repair and open nets to route.
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
 read_db $::env(ECO_TRIAL_SOURCE)
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -15,17 +17,20 @@ source $::env(FASTROUTE_TCL)
 
 set block     [ord::get_db_block]
 set hold_name {^hold[0-9]+$}
-set macro     [$block findInst $::env(ECO_TRIAL_MACRO)]
-if {$macro eq "NULL"} {
-  error "eco_hold_removed.tcl: no instance $::env(ECO_TRIAL_MACRO)"
-}
 
 # Chains
+set registers {}
+foreach inst [$block getInsts] {
+  if {[string match $::env(ECO_TRIAL_PREFIX)* [$inst getName]] && [$inst findITerm SI] ne "NULL"} {
+    lappend registers [$inst getName]
+  }
+}
 set chains {}
-foreach iterm [lsort -command {apply {{a b} {string compare [[$a getMTerm] getName] [[$b getMTerm] getName]}}} [$macro getITerms]] {
+foreach name [lsort $registers] {
   if {[llength $chains] == $::env(ECO_TRIAL_PINS)} {
     break
   }
+  set iterm [[$block findInst $name] findITerm SI]
   if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
     continue
   }
@@ -56,7 +61,7 @@ foreach iterm [lsort -command {apply {{a b} {string compare [[$a getMTerm] getNa
   }
 }
 if {[llength $chains] < $::env(ECO_TRIAL_PINS)} {
-  error "eco_hold_removed.tcl: [llength $chains] hold chains into $::env(ECO_TRIAL_MACRO), $::env(ECO_TRIAL_PINS) asked for"
+  error "eco_hold_removed.tcl: [llength $chains] hold chains into scan inputs under $::env(ECO_TRIAL_PREFIX), $::env(ECO_TRIAL_PINS) asked for"
 }
 
 # Removal
@@ -65,7 +70,7 @@ global_route -start_incremental
 set removed 0
 foreach chain $chains {
   lassign $chain iterm buffers feed
-  set pin_name [[$iterm getMTerm] getName]
+  set pin_name "[[$iterm getInst] getName]/SI"
   $iterm disconnect
   foreach buffer $buffers {
     set output [[$buffer findITerm Y] getNet]
@@ -83,4 +88,4 @@ foreach chain $chains {
 global_route -end_incremental
 
 write_db $::env(ECO_TRIAL_DB)
-puts "eco trial: $removed hold buffers removed from [llength $chains] chains into [$macro getName]"
+puts "eco trial: $removed hold buffers removed from [llength $chains] chains into scan inputs under $::env(ECO_TRIAL_PREFIX)"
