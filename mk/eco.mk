@@ -96,18 +96,17 @@ eco-wires-fault: $(FLOW_RESULTS)/5_2_route.odb
 	  echo "eco-wires-fault: a block without its patches passed"; exit 1; fi
 	@grep -E '^(patches|FAIL)' $(ECO_FAULT)/check.log
 
-# A routed block with the hold chains into eight loop registers' scan
-# inputs removed, for a trial of the stage's repair. It is written beside
-# the flow's results and never read by the flow.
+# A routed block without its eight longest hold buffer chains, for a trial
+# of the stage's repair. It is written beside the flow's results and never
+# read by the flow.
 ECO_TRIAL        := $(FLOW_WORK)/eco_trial
-ECO_TRIAL_PREFIX := u_tracker.u_outbound_bank1.t3_data
-ECO_TRIAL_PINS   := 8
+ECO_TRIAL_CHAINS := 8
 
 eco-trial: $(FLOW_RESULTS)/5_2_route.odb
 	@mkdir -p $(ECO_TRIAL)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/faults/eco_hold_removed.tcl RUN_LOG_NAME_STEM=eco_hold_removed \
 	  ECO_TRIAL_SOURCE=$< ECO_TRIAL_DB=$(ECO_TRIAL)/5_2_route.odb \
-	  ECO_TRIAL_PREFIX=$(ECO_TRIAL_PREFIX) ECO_TRIAL_PINS=$(ECO_TRIAL_PINS) > $(ECO_TRIAL)/eco_hold_removed.log 2>&1 \
+	  ECO_TRIAL_CHAINS=$(ECO_TRIAL_CHAINS) > $(ECO_TRIAL)/eco_hold_removed.log 2>&1 \
 	  || { tail -n 5 $(ECO_TRIAL)/eco_hold_removed.log; exit 1; }
 	@grep '^eco trial' $(ECO_TRIAL)/eco_hold_removed.log
 
