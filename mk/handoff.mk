@@ -26,13 +26,9 @@ HANDOFF_RCX_RULES := $(HANDOFF_PLATFORM)/rcx_patterns.rules
 HANDOFF_OPENROAD  = openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
 HANDOFF_STA       = sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
 
-# Model and flat port slacks may differ by this much, in ps. The model
-# keeps one late delay for each output arc and counts the port net's wire
-# on the output pin as well, so its output slacks lie further off: up to
-# 11.8 ps pessimistic for setup and 39.0 ps optimistic for hold (run 5,
-# SS).
-HANDOFF_TOLERANCE        ?= 3
-HANDOFF_OUTPUT_TOLERANCE ?= 45
+# A model's setup or hold slack at any port may lie this many ps below
+# flat timing and never above it
+HANDOFF_TOLERANCE ?= 5
 
 # Bounded by set_max_delay without a clock, which a timing model does
 # not carry, so flat timing alone covers them
@@ -43,7 +39,7 @@ HANDOFF_LEF       := $(HANDOFF_STEM).lef
 HANDOFF_NETLIST   := $(HANDOFF_STEM).v
 HANDOFF_PG        := $(HANDOFF_STEM).pg.v
 HANDOFF_SPEFS     := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_STEM).$(corner).spef)
-HANDOFF_LIBS      := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_STEM).$(corner).lib)
+HANDOFF_LIBS      := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_STEM).$(corner).early.lib $(HANDOFF_STEM).$(corner).late.lib)
 HANDOFF_SDCS      := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_STEM).$(mode).sdc)
 HANDOFF_VIEWS     := $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_PG) $(HANDOFF_SPEFS) $(HANDOFF_LIBS) $(HANDOFF_SDCS)
 HANDOFF_PASSES    := $(HANDOFF_WORK)/lef.pass $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/sdc.$(mode).pass) \
@@ -52,7 +48,7 @@ HANDOFF_PASSES    := $(HANDOFF_WORK)/lef.pass $(foreach mode,$(HANDOFF_MODES),$(
 .SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/flat.$(corner).txt $(HANDOFF_WORK)/model.$(corner).txt) \
   $(HANDOFF_WORK)/model.func.sdc $(HANDOFF_WORK)/ports.func.sdc $(HANDOFF_WORK)/wrapper.v
 
-.PHONY: handoff handoff-fault handoff-lef-fault handoff-lib-fault handoff-sdc-fault handoff-clean
+.PHONY: handoff handoff-fault handoff-lef-fault handoff-lib-fault handoff-lib-optimistic-fault handoff-sdc-fault handoff-clean
 
 handoff: $(HANDOFF_DIR)/notes.rst
 
@@ -130,9 +126,15 @@ $(HANDOFF_WORK)/model.func.sdc: $(HANDOFF_STEM).func.sdc
 	@grep -q '^set_driving_cell' $< || { echo "handoff: no set_driving_cell to remove from $<"; exit 1; }
 	grep -v '^set_driving_cell' $< > $@
 
-$(HANDOFF_STEM).%.lib: $(HANDOFF_STEM).%.spef $(HANDOFF_NETLIST) $(HANDOFF_WORK)/model.func.sdc scripts/handoff_model.tcl
+# OpenSTA's model and the flat figures that its early and late copies
+# are set to go to the work folder
+$(HANDOFF_STEM).%.early.lib $(HANDOFF_STEM).%.late.lib: $(HANDOFF_STEM).%.spef $(HANDOFF_NETLIST) $(HANDOFF_WORK)/model.func.sdc \
+  scripts/handoff_model.tcl scripts/handoff_model_bounds.py
 	$(call handoff_step,lib_$*,HANDOFF_CORNER=$* HANDOFF_LIBERTY="$(HANDOFF_LIBERTY_$*)" HANDOFF_NETLIST=$(HANDOFF_NETLIST) \
-	  HANDOFF_SPEF=$< HANDOFF_MODEL_SDC=$(HANDOFF_WORK)/model.func.sdc HANDOFF_LIB=$@ $(HANDOFF_STA) scripts/handoff_model.tcl)
+	  HANDOFF_SPEF=$< HANDOFF_MODEL_SDC=$(HANDOFF_WORK)/model.func.sdc HANDOFF_MODEL=$(HANDOFF_WORK)/model.$*.lib \
+	  HANDOFF_FIGURES=$(HANDOFF_WORK)/figures.$*.txt $(HANDOFF_STA) scripts/handoff_model.tcl && \
+	  $(PYTHON_EXE) scripts/handoff_model_bounds.py $(HANDOFF_WORK)/model.$*.lib $(HANDOFF_WORK)/figures.$*.txt \
+	  --early $(HANDOFF_STEM).$*.early.lib --late $(HANDOFF_STEM).$*.late.lib)
 
 # ----------------------------------------------------------------------
 # Checks
@@ -164,15 +166,17 @@ $(HANDOFF_WORK)/flat.%.txt: $(HANDOFF_STEM).%.spef $(HANDOFF_NETLIST) $(HANDOFF_
 	  HANDOFF_NETLIST=$(HANDOFF_NETLIST) HANDOFF_SPEF=$< HANDOFF_CHECK_SDC=$(HANDOFF_WORK)/model.func.sdc \
 	  $(HANDOFF_STA) scripts/handoff_port_slacks.tcl)
 
-# $(call handoff_model_slacks,library,table,flat table)
-handoff_model_slacks = HANDOFF_SIDE=model HANDOFF_TABLE=$(2) HANDOFF_LIB=$(1) HANDOFF_WRAPPER=$(HANDOFF_WORK)/wrapper.v \
-  HANDOFF_CHECK_SDC=$(HANDOFF_WORK)/ports.func.sdc HANDOFF_FLAT_TABLE=$(3) $(HANDOFF_STA) scripts/handoff_port_slacks.tcl
+# $(call handoff_model_slacks,early library,late library,table,flat table)
+handoff_model_slacks = HANDOFF_SIDE=model HANDOFF_TABLE=$(3) HANDOFF_EARLY_LIB=$(1) HANDOFF_LATE_LIB=$(2) \
+  HANDOFF_WRAPPER=$(HANDOFF_WORK)/wrapper.v HANDOFF_CHECK_SDC=$(HANDOFF_WORK)/ports.func.sdc HANDOFF_FLAT_TABLE=$(4) \
+  $(HANDOFF_STA) scripts/handoff_port_slacks.tcl
 
-$(HANDOFF_WORK)/model.%.txt: $(HANDOFF_STEM).%.lib $(HANDOFF_WORK)/flat.%.txt $(HANDOFF_WORK)/wrapper.v $(HANDOFF_WORK)/ports.func.sdc
-	$(call handoff_step,check_lib_$*_model,$(call handoff_model_slacks,$<,$@,$(HANDOFF_WORK)/flat.$*.txt))
+$(HANDOFF_WORK)/model.%.txt: $(HANDOFF_STEM).%.early.lib $(HANDOFF_STEM).%.late.lib $(HANDOFF_WORK)/flat.%.txt \
+  $(HANDOFF_WORK)/wrapper.v $(HANDOFF_WORK)/ports.func.sdc scripts/handoff_port_slacks.tcl
+	$(call handoff_step,check_lib_$*_model,$(call handoff_model_slacks,$(word 1,$^),$(word 2,$^),$@,$(HANDOFF_WORK)/flat.$*.txt))
 
 handoff_check_lib = $(PYTHON_EXE) scripts/handoff_check_lib.py $(1) $(2) --corner $(3) \
-  --tolerance $(HANDOFF_TOLERANCE) --output-tolerance $(HANDOFF_OUTPUT_TOLERANCE) --unclocked $(HANDOFF_UNCLOCKED)
+  --tolerance $(HANDOFF_TOLERANCE) --unclocked $(HANDOFF_UNCLOCKED)
 
 $(HANDOFF_WORK)/lib.%.pass: $(HANDOFF_WORK)/flat.%.txt $(HANDOFF_WORK)/model.%.txt scripts/handoff_check_lib.py
 	$(call handoff_check,check_lib_$*,$(call handoff_check_lib,$<,$(HANDOFF_WORK)/model.$*.txt,$(HANDOFF_CORNER_$*)))
@@ -183,17 +187,16 @@ $(HANDOFF_WORK)/lib.%.pass: $(HANDOFF_WORK)/flat.%.txt $(HANDOFF_WORK)/model.%.t
 
 $(HANDOFF_DIR)/notes.rst: $(HANDOFF_VIEWS) $(HANDOFF_PASSES) scripts/handoff_notes.py
 	$(PYTHON_EXE) scripts/handoff_notes.py --folder $(HANDOFF_DIR) --work $(HANDOFF_WORK) \
-	  --run "$(HANDOFF_RUN)" --source $(HANDOFF_DB_DIR) --tolerance $(HANDOFF_TOLERANCE) \
-	  --output-tolerance $(HANDOFF_OUTPUT_TOLERANCE) --output $@
+	  --run "$(HANDOFF_RUN)" --source $(HANDOFF_DB_DIR) --tolerance $(HANDOFF_TOLERANCE) --output $@
 
 # ----------------------------------------------------------------------
 # Faults
 # ----------------------------------------------------------------------
 
 # Each check must fail on a broken copy of its view: a LEF with one pin
-# renamed, a Liberty model with one arc slower, an SDC naming a port
-# that the block does not have
-handoff-fault: handoff-lef-fault handoff-lib-fault handoff-sdc-fault
+# renamed, a late model with one arc 50 ps slower, an early model with
+# one arc 3 ps slower, an SDC naming a port that the block does not have
+handoff-fault: handoff-lef-fault handoff-lib-fault handoff-lib-optimistic-fault handoff-sdc-fault
 
 handoff-lef-fault: $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_PG) $(HANDOFF_GDS)
 	@mkdir -p $(HANDOFF_FAULT)
@@ -203,14 +206,29 @@ handoff-lef-fault: $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_PG) $(HANDOFF_GDS
 	  echo "handoff-lef-fault: a LEF with a renamed pin passed"; exit 1; fi
 	@grep 'FAIL LEF pin trace_ready_n is no port of the netlist' $(HANDOFF_FAULT)/check_lef.log
 
-handoff-lib-fault: $(HANDOFF_STEM).tt.lib $(HANDOFF_WORK)/flat.tt.txt $(HANDOFF_WORK)/wrapper.v $(HANDOFF_WORK)/ports.func.sdc
+HANDOFF_FAULT_NEEDS := $(HANDOFF_STEM).tt.early.lib $(HANDOFF_STEM).tt.late.lib $(HANDOFF_WORK)/flat.tt.txt \
+  $(HANDOFF_WORK)/wrapper.v $(HANDOFF_WORK)/ports.func.sdc
+
+handoff-lib-fault: $(HANDOFF_FAULT_NEEDS)
 	@mkdir -p $(HANDOFF_FAULT)
-	@$(PYTHON_EXE) tests/faults/handoff_arc_delay.py $< $(HANDOFF_FAULT)/navelwort_trc.tt.lib
-	@$(call handoff_model_slacks,$(HANDOFF_FAULT)/navelwort_trc.tt.lib,$(HANDOFF_FAULT)/model.tt.txt,$(HANDOFF_WORK)/flat.tt.txt) \
+	@$(PYTHON_EXE) tests/faults/handoff_arc_delay.py $(HANDOFF_STEM).tt.late.lib $(HANDOFF_FAULT)/navelwort_trc.tt.late.lib 50
+	@$(call handoff_model_slacks,$(HANDOFF_STEM).tt.early.lib,$(HANDOFF_FAULT)/navelwort_trc.tt.late.lib,$(HANDOFF_FAULT)/model.tt.txt,$(HANDOFF_WORK)/flat.tt.txt) \
 	  > $(HANDOFF_FAULT)/model.tt.log 2>&1 || { tail -n 20 $(HANDOFF_FAULT)/model.tt.log; exit 1; }
 	@if $(call handoff_check_lib,$(HANDOFF_WORK)/flat.tt.txt,$(HANDOFF_FAULT)/model.tt.txt,TT) > $(HANDOFF_FAULT)/check_lib.log 2>&1; then \
 	  echo "handoff-lib-fault: a model with a slower arc passed"; exit 1; fi
 	@grep 'FAIL TT setup trace_valid: model' $(HANDOFF_FAULT)/check_lib.log
+
+# Only the faulty port may fail, and for hold alone
+handoff-lib-optimistic-fault: $(HANDOFF_FAULT_NEEDS)
+	@mkdir -p $(HANDOFF_FAULT)
+	@$(PYTHON_EXE) tests/faults/handoff_arc_delay.py $(HANDOFF_STEM).tt.early.lib $(HANDOFF_FAULT)/navelwort_trc.tt.early.lib 3
+	@$(call handoff_model_slacks,$(HANDOFF_FAULT)/navelwort_trc.tt.early.lib,$(HANDOFF_STEM).tt.late.lib,$(HANDOFF_FAULT)/optimistic.tt.txt,$(HANDOFF_WORK)/flat.tt.txt) \
+	  > $(HANDOFF_FAULT)/optimistic.tt.log 2>&1 || { tail -n 20 $(HANDOFF_FAULT)/optimistic.tt.log; exit 1; }
+	@if $(call handoff_check_lib,$(HANDOFF_WORK)/flat.tt.txt,$(HANDOFF_FAULT)/optimistic.tt.txt,TT) > $(HANDOFF_FAULT)/check_lib_optimistic.log 2>&1; then \
+	  echo "handoff-lib-optimistic-fault: a model 3 ps optimistic at one output passed"; exit 1; fi
+	@[ "$$(grep -c '^FAIL' $(HANDOFF_FAULT)/check_lib_optimistic.log)" = 1 ] || { \
+	  grep '^FAIL' $(HANDOFF_FAULT)/check_lib_optimistic.log; echo "handoff-lib-optimistic-fault: other ports failed too"; exit 1; }
+	@grep -E '^FAIL TT hold trace_valid: model .* 3\.0 ps optimistic$$' $(HANDOFF_FAULT)/check_lib_optimistic.log
 
 handoff-sdc-fault: $(HANDOFF_STEM).func.sdc $(HANDOFF_NETLIST)
 	@mkdir -p $(HANDOFF_FAULT)

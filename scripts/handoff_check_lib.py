@@ -10,9 +10,7 @@ parser.add_argument("flat")
 parser.add_argument("model")
 parser.add_argument("--corner", required=True)
 parser.add_argument("--tolerance", type=float, required=True,
-                    help="ps, for the worst port slacks and every input")
-parser.add_argument("--output-tolerance", type=float, required=True,
-                    help="ps, for every output")
+                    help="ps that a model slack may lie below flat at any port")
 parser.add_argument("--unclocked", nargs="*", default=[],
                     help="ports or buses that only a bound without a clock constrains")
 arguments = parser.parse_args()
@@ -61,7 +59,6 @@ for name in sorted(set(flat) & set(model)):
     if flat[name][0] != model[name][0]:
         failures.append("%s is an %s of the block and an %s of the model" % (name, flat[name][0], model[name][0]))
         continue
-    tolerance = arguments.tolerance if flat[name][0] == "input" else arguments.output_tolerance
     for index, kind in enumerate(("setup", "hold"), 1):
         flat_slack = flat[name][index]
         model_slack = model[name][index]
@@ -83,20 +80,25 @@ for name in sorted(set(flat) & set(model)):
                 worst[side, kind] = (slack, name)
         difference = round(model_slack - flat_slack, 1) + 0.0
         spread[flat[name][0], kind] = spread.get((flat[name][0], kind), []) + [difference]
-        if abs(difference) > tolerance:
-            failures.append("%s %s %s: model %.1f ps, flat %.1f ps, %+.1f ps apart, over %.1f"
-                            % (corner, kind, name, model_slack, flat_slack, difference, tolerance))
+        # Read to 0.1 ps, below which the two sides differ by rounding
+        if difference > 0:
+            failures.append("%s %s %s: model %.1f ps, flat %.1f ps, %.1f ps optimistic"
+                            % (corner, kind, name, model_slack, flat_slack, difference))
+        elif difference < -arguments.tolerance:
+            failures.append("%s %s %s: model %.1f ps, flat %.1f ps, %.1f ps pessimistic, over %.1f"
+                            % (corner, kind, name, model_slack, flat_slack, -difference, arguments.tolerance))
 
 if not compared:
     failures.append("no port is timed on both sides")
+for direction in ("input", "output"):
+    for kind in ("setup", "hold"):
+        if (direction, kind) not in spread:
+            failures.append("no %s check at any %s" % (kind, direction))
 for kind in ("setup", "hold"):
     if ("flat", kind) in worst and ("model", kind) in worst:
         flat_worst, model_worst = worst["flat", kind], worst["model", kind]
         print("worst port %s at %s: flat %.1f ps (%s), model %.1f ps (%s)"
               % (kind, corner, flat_worst[0], flat_worst[1], model_worst[0], model_worst[1]))
-        if abs(model_worst[0] - flat_worst[0]) > arguments.tolerance:
-            failures.insert(0, "%s worst port %s slack: model %.1f ps, flat %.1f ps, over %.1f apart"
-                            % (corner, kind, model_worst[0], flat_worst[0], arguments.tolerance))
     else:
         failures.append("no %s check at any port" % kind)
 for (direction, kind), differences in sorted(spread.items()):
@@ -111,5 +113,5 @@ if len(failures) > 20:
     print("FAIL ... %d more" % (len(failures) - 20))
 if failures:
     sys.exit(1)
-print("PASS %s model within %.1f ps of flat at the worst port slacks and every input, and %.1f ps at every output"
-      % (corner, arguments.tolerance, arguments.output_tolerance))
+print("PASS %s models never optimistic and at most %.1f ps pessimistic against flat at every port"
+      % (corner, arguments.tolerance))

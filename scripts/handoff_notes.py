@@ -14,7 +14,6 @@ parser.add_argument("--work", required=True)
 parser.add_argument("--run", required=True)
 parser.add_argument("--source", required=True)
 parser.add_argument("--tolerance", required=True)
-parser.add_argument("--output-tolerance", required=True)
 parser.add_argument("--output", required=True)
 arguments = parser.parse_args()
 
@@ -28,7 +27,9 @@ VIEWS = [("GDS", STEM + ".gds", "gds"),
          ("netlist with supplies", STEM + ".pg.v", "netlist")]
 VIEWS += [("SPEF, %s" % corner.upper(), "%s.%s.spef" % (STEM, corner), "spef" if corner == "tt" else None)
           for corner in CORNERS]
-VIEWS += [("Liberty, %s" % corner.upper(), "%s.%s.lib" % (STEM, corner), "lib_" + corner) for corner in CORNERS]
+VIEWS += [("Liberty, %s, %s" % (corner.upper(), side), "%s.%s.%s.lib" % (STEM, corner, side),
+           "lib_" + corner if side == "early" else "")
+          for corner in CORNERS for side in ("early", "late")]
 VIEWS += [("SDC, %s" % mode, "%s.%s.sdc" % (STEM, mode), "sdc_" + mode) for mode in MODES]
 
 CHECKS = [("LEF pins, ports and labels", ["check_lef"])]
@@ -60,6 +61,8 @@ for line in read(os.path.join(arguments.work, "times.txt")).splitlines():
 def duration(steps):
     if steps == [None]:
         return "copy of TT"
+    if steps == [""]:
+        return "with the early model"
     if any(step not in times for step in steps):
         fail("no time for %s" % ", ".join(step for step in steps if step not in times))
     seconds = sum(times[step] for step in steps)
@@ -150,9 +153,15 @@ with obstructions on M1 to M7 and the VDD and VSS pins on the M8 and M9
 straps. The netlist with supplies keeps the fill, decap and tap cells for
 LVS, and the plain netlist leaves them out. The kit's RCX rules hold a
 single model, so the three SPEF files are one OpenRCX extraction, and the
-corners differ only in the cells' Liberty. Each Liberty model was written
-in a session of its own corner, with that SPEF and the functional SDC
-without its driving cell. The SDC files are the block's constraints of
+corners differ only in the cells' Liberty. Each corner has an early and
+a late Liberty model, which the chip reads with ``read_liberty -min`` and
+``read_liberty -max``. Both come from one OpenSTA session of their corner,
+with that SPEF and the functional SDC without its driving cell and
+derates. OpenSTA's model is written first, and then each clock-to-output
+table is moved to meet the flat latest or earliest arrival at the port's
+pin capacitance plus the SDC's port load, and its transitions are scaled
+to the flat slew there. The early model also takes each input's smallest
+capacitance from the cells' Liberty ranges. The SDC files are the block's constraints of
 the func and shift modes, with the reference register of each port budget
 named in place of the sign-off helper that chooses it.
 
@@ -168,10 +177,10 @@ and with the GDS's pin labels, and each pin's layer with its edge (M5 or
 M7 north, M4 or M6 west). The SDC check reads each file into OpenSTA on
 the final netlist and fails on any warning. The Liberty check times every
 port of the block flat, with its netlist and SPEF, and through the model
-in a wrapper under the same port budgets, without derates, and fails where
-the worst port slacks, or an input's setup or hold slack, differ by more
-than %(tolerance)s ps, or an output's by more than %(output_tolerance)s ps. The worst port
-slacks are given below, in ps.
+in a wrapper under the same port budgets, without derates. It fails where
+a model's setup or hold slack at any port lies above the flat slack,
+read to 0.1 ps, or more than %(tolerance)s ps below it. The worst port slacks
+are given below, in ps.
 
 %(slacks)s
 
@@ -180,11 +189,9 @@ over the three corners.
 
 %(spread)s
 
-The model keeps one delay for the early and the late path of each output
-arc, and counts the port net's wire capacitance on the output pin as well
-as in its tables. Its hold slack at the outputs is therefore optimistic by
-up to the largest output hold figure above, so hold at the block's outputs
-must be timed flat or given that margin at the chip.
+A positive figure would be optimistic. The models agree with flat timing
+at the SDC's port load, and away from it the clock-to-output tables follow
+the output driver's own delay and slew tables.
 
 trace_rst_n, apb_presetn and scan_out are bounded by set_max_delay
 without a clock, which a timing model does not carry, so flat timing alone
@@ -212,12 +219,11 @@ adds to the macros' delays and checks is not in them.
 Every view is rebuilt from the flow's final database by ``make handoff``,
 which builds the flow to 6_final.gds first when its inputs have changed.
 A view or check alone is rebuilt by naming its file, for example ``make
-$PWD/build/handoff/navelwort_trc.ss.lib``. Views of another results folder
+$PWD/build/handoff/navelwort_trc.ss.late.lib``. Views of another results folder
 are built, without the flow, by ``make handoff BUILD=folder
 HANDOFF_DB_DIR=results``. ``make handoff-fault`` shows each check failing
 on a broken copy of its view.
 """ % {"run": arguments.run, "source": arguments.source, "tolerance": arguments.tolerance,
-       "output_tolerance": arguments.output_tolerance,
        "spread": table(("ports", "check", "model less flat"), spread_rows),
        "views": table(("view", "file", "size", "build time"), view_rows),
        "checks": table(("check", "result", "time"), check_rows),

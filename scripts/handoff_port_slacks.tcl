@@ -32,7 +32,9 @@ if {$side eq "flat"} {
   }
   puts "$count drivers without parasitics, [llength $unannotated] of them not clock-tree dummy loads"
 } elseif {$side eq "model"} {
-  read_liberty $::env(HANDOFF_LIB)
+  # As the chip reads them: the late model for setup, the early for hold
+  read_liberty -max $::env(HANDOFF_LATE_LIB)
+  read_liberty -min $::env(HANDOFF_EARLY_LIB)
   read_verilog $::env(HANDOFF_WRAPPER)
   link_design navelwort_trc_top
 

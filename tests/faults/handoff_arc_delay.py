@@ -1,16 +1,19 @@
 # ----------------------------------------------------------------------
-# handoff_arc_delay.py  Timing model with trace_valid's arc 50 ps slower
+# handoff_arc_delay.py  Timing model with trace_valid's arc slower
 # ----------------------------------------------------------------------
 
 import re
 import sys
 
-if len(sys.argv) != 3:
-    sys.exit("usage: handoff_arc_delay.py LIBERTY FAULT_LIBERTY")
-source, target = sys.argv[1:]
+if len(sys.argv) != 4:
+    sys.exit("usage: handoff_arc_delay.py LIBERTY FAULT_LIBERTY PS")
+source, target = sys.argv[1:3]
+try:
+    EXTRA = float(sys.argv[3])
+except ValueError:
+    sys.exit("handoff_arc_delay.py: %s is no number of ps" % sys.argv[3])
 
 PIN = "trace_valid"
-EXTRA = 50.0
 
 text = open(source).read()
 if not re.search(r'time_unit\s*:\s*"1ps"', text):
