@@ -295,27 +295,28 @@ The chip must provide the following:
 ======================
 
 ``make handoff`` builds the views of section 6 from the flow's final
-database (6_final.odb and 6_final.gds) into build/handoff/, with a
-typical-corner model and one SPEF file for each corner as well, and
+database (6_final.odb and 6_final.gds) into build/handoff/, with an
+early and a late Liberty model and one SPEF file for each corner, and
 checks each view once after building it. The table gives the files and
 what each is written from.
 
-==============================  ===========================================  =============================
-file                            written by                                   from
-==============================  ===========================================  =============================
-navelwort_trc.gds               copy                                         6_final.gds
-navelwort_trc.lef               write_abstract_lef, obstructions on M1 to    6_final.odb
-                                M7 only
-navelwort_trc.v                 write_verilog, without fill, decap and tap   6_final.odb
-                                cells
-navelwort_trc.pg.v              write_verilog -include_pwr_gnd, every cell   6_final.odb
-navelwort_trc.{ss,tt,ff}.spef   OpenRCX with the kit's rules                 6_final.odb
-navelwort_trc.{ss,tt,ff}.lib    write_timing_model, one corner a session     netlist, SPEF, func SDC
-                                                                             without set_driving_cell
-navelwort_trc.{func,shift}.sdc  constraints/func.sdc and shift.sdc with      netlist, SPEF at SS, TT
-                                each budget's reference register named       and FF
-notes.rst                       scripts/handoff_notes.py                     views, check logs
-==============================  ===========================================  =============================
+==========================================  ===========================================  =============================
+file                                        written by                                   from
+==========================================  ===========================================  =============================
+navelwort_trc.gds                           copy                                         6_final.gds
+navelwort_trc.lef                           write_abstract_lef, obstructions on M1 to    6_final.odb
+                                            M7 only
+navelwort_trc.v                             write_verilog, without fill, decap and tap   6_final.odb
+                                            cells
+navelwort_trc.pg.v                          write_verilog -include_pwr_gnd, every cell   6_final.odb
+navelwort_trc.{ss,tt,ff}.spef               OpenRCX with the kit's rules                 6_final.odb
+navelwort_trc.{ss,tt,ff}.{early,late}.lib   write_timing_model, one corner a session,    netlist, SPEF, func SDC
+                                            with the clock-to-output tables set to the   without set_driving_cell
+                                            flat arrivals
+navelwort_trc.{func,shift}.sdc              constraints/func.sdc and shift.sdc with      netlist, SPEF at SS, TT
+                                            each budget's reference register named       and FF
+notes.rst                                   scripts/handoff_notes.py                     views, check logs
+==========================================  ===========================================  =============================
 
 The kit's RCX rules hold a single model, so the three SPEF files are one
 extraction, and the corners differ only in the cells' Liberty. On run 5
@@ -339,6 +340,39 @@ With an ideal clock OpenSTA takes the model's shortest insertion for setup
 and its longest for hold (138 and 252 ps on core_clk at TT, run 5), which
 is pessimistic.
 
+Each corner has an early and a late model. The chip reads the early one
+with ``read_liberty -min`` and the late one with ``read_liberty -max``, so
+that hold is timed with the early model and setup with the late one. The
+late model alone is optimistic for hold at the outputs. Both models start
+from the one that write_timing_model writes, which misplaces the outputs'
+clock-to-output delays in two ways, each traced on run 11.
+
+- It keeps one delay for the early and the late path of each arc, the
+  latest. The flat earliest arrival of an output edge lies 8.3 to 30.6 ps
+  before its latest at SS, 6.0 to 17.8 ps at TT and 4.2 to 13.3 ps at FF,
+  without derates. The early analysis takes each cell pin's smallest
+  capacitance from the cells' Liberty ranges, which lowers a port net's
+  capacitance by up to 22% at SS, and at some outputs its path starts at
+  another register.
+- Each of its tables passes through the flat latest arrival at the output
+  pin's capacitance alone, which is the port net's wire, within 0.0002 ps
+  at all 614 tables of each corner. That arrival was timed with the SDC's
+  4 fF port load as well, and the chip reads the table at the pin
+  capacitance plus its own load, so the 4 fF is counted twice. It adds
+  8.0 to 11.7 ps at SS, 5.7 to 7.6 ps at TT and 4.2 to 5.4 ps at FF.
+
+At trace_valid at TT, for example, the flat latest arrival is 259.7 ps
+(rising) and the earliest 246.6 ps (falling), where the single model read
+267.0 and 265.0 ps, 7.3 ps pessimistic for setup and 18.4 ps optimistic
+for hold. The hand-off step therefore moves each clock-to-output table of
+the late model to meet the flat latest arrival at the pin capacitance
+plus the SDC's port load, and each of the early model to meet the
+earliest there. It scales the transition tables to the flat slew at the
+port, which write_timing_model's tables understate by a factor of up to
+1.45 at SS, and the early model takes each pin's smallest capacitance.
+Away from the 4 fF load the tables follow the output driver's own delay
+and slew tables.
+
 11.1 Checks
 -----------
 
@@ -355,17 +389,18 @@ LEF      a LEF pin that is no port of the netlists or has no GDS label on
          M7, or a size other than the GDS's
 SDC      any warning or error while OpenSTA reads the SDC on the final
          netlist, or clocks other than core_clk, trace_clk and apb_pclk
-Liberty  the worst setup or hold port slack of the model more than 3 ps
-         from flat timing, an input's more than 3 ps, or an output's more
-         than 45 ps
+Liberty  a setup or hold slack of the models at any port, input or
+         output, that lies above the flat slack, read to 0.1 ps, or more
+         than 5 ps below it
 =======  ==================================================================
 
 The Liberty check times every port of the block flat, with the netlist,
 the SPEF of the corner and the hand-off SDC without derates, and times the
-model in a wrapper under the same budgets, each moved by its reference
-register's clock arrival. trace_rst_n, apb_presetn and scan_out are bounded
-only by set_max_delay without a clock, which a model does not carry, and
-are left to flat timing. The worst port slacks of run 11 are given below,
+early and late models, read with ``-min`` and ``-max``, in a wrapper under
+the same budgets, each moved by its reference register's clock arrival.
+trace_rst_n, apb_presetn and scan_out are bounded only by set_max_delay
+without a clock, which a model does not carry, and are left to flat
+timing. The worst port slacks of run 11 are given below,
 in ps.
 
 ======  ===========  ============  ==========  ===========
@@ -376,29 +411,29 @@ TT      337.9        337.9         27.6        27.6
 FF      414.8        414.8         19.4        19.4
 ======  ===========  ============  ==========  ===========
 
-The inputs agree within the check's 3 ps at every port. The model keeps
-one delay for the early and the late path of each output arc, and counts
-the port net's wire capacitance on the output pin as well as in its
-tables, so at the outputs it reads 4.4 to 11.7 ps pessimistic for setup
-and 9.4 to 34.4 ps optimistic for hold over the three corners (run 11;
-9.5 to 33.8 ps in run 7). Hold at the block's
-outputs must therefore be timed flat at the chip, or given 40 ps of
-margin there. The slacks are without derates and so differ from the
-sign-off run's.
+At every port of run 11, input and output, the models' setup and hold
+slacks equal the flat slacks to 0.1 ps at SS, TT and FF, so the chip
+times the block's outputs through the models without a margin of its
+own. The single model that came before read the outputs of run 11 4.4 to
+11.7 ps pessimistic for setup and 9.4 to 34.4 ps optimistic for hold. The
+check holds the models at the SDC's 4 fF port load only. The slacks are
+without derates and so differ from the sign-off run's.
 
 Each check is seen to fail on a broken copy of its view by ``make
 handoff-fault``, as listed below for run 11.
 
-=================  ======================================  ==============================================
-target             broken copy                             failing line
-=================  ======================================  ==============================================
-handoff-lef-fault  LEF with trace_ready renamed            FAIL LEF pin trace_ready_n is no port of the
-                   trace_ready_n                           netlist
-handoff-lib-fault  TT model with trace_valid's             FAIL TT setup trace_valid: model 418.1 ps,
-                   clock-to-output arc 50 ps slower        flat 475.5 ps, -57.3 ps apart, over 45.0
-handoff-sdc-fault  func SDC naming trace_ready_n           FAIL func: Warning 366: navelwort_trc.func.sdc
-                                                           line 86, port 'trace_ready_n' not found.
-=================  ======================================  ==============================================
+============================  ======================================  ==============================================
+target                        broken copy                             failing line
+============================  ======================================  ==============================================
+handoff-lef-fault             LEF with trace_ready renamed            FAIL LEF pin trace_ready_n is no port of the
+                              trace_ready_n                           netlist
+handoff-lib-fault             TT late model with trace_valid's        FAIL TT setup trace_valid: model 425.5 ps,
+                              clock-to-output arc 50 ps slower        flat 475.5 ps, 50.0 ps pessimistic, over 5.0
+handoff-lib-optimistic-fault  TT early model with trace_valid's       FAIL TT hold trace_valid: model 136.2 ps, flat
+                              clock-to-output arc 3 ps slower         133.2 ps, 3.0 ps optimistic
+handoff-sdc-fault             func SDC naming trace_ready_n           FAIL func: Warning 366: navelwort_trc.func.sdc
+                                                                      line 86, port 'trace_ready_n' not found.
+============================  ======================================  ==============================================
 
 11.2 Estimates
 --------------
@@ -416,12 +451,13 @@ these marks next to the views that it lists.
 ``make handoff`` rebuilds every view that is older than 6_final.gds or
 than its script, and builds the flow to 6_final.gds first when its inputs
 have changed. One view is rebuilt by naming its file, for example
-``make $PWD/build/handoff/navelwort_trc.ss.lib``. The views of another
+``make $PWD/build/handoff/navelwort_trc.ss.late.lib``. The views of another
 results folder are built without the flow by ``make handoff
 BUILD=folder HANDOFF_DB_DIR=results``, and ``make handoff-clean`` removes
 the views and the checks' work files. A whole build of run 11's views and
-checks took 29 minutes on two threads, by the sum of its step times
-(1,757 s), beside the sign-off run. Run 5's build needed at most 4.7 GB of memory.
+checks with the early and late models took 31 minutes on two threads
+(1,867 s of wall time, 1,849 s by the sum of its step times). Run 5's
+build needed at most 4.7 GB of memory.
 
 12 Hold budget
 ==============

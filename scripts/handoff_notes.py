@@ -160,7 +160,7 @@ with that SPEF and the functional SDC without its driving cell and
 derates. OpenSTA's model is written first, and then each clock-to-output
 table is moved to meet the flat latest or earliest arrival at the port's
 pin capacitance plus the SDC's port load, and its transitions are scaled
-to the flat slew there. The early model also takes each input's smallest
+to the flat slew there. The early model also takes each pin's smallest
 capacitance from the cells' Liberty ranges. The SDC files are the block's constraints of
 the func and shift modes, with the reference register of each port budget
 named in place of the sign-off helper that chooses it.
@@ -184,7 +184,7 @@ are given below, in ps.
 
 %(slacks)s
 
-The model's slack less the flat slack lay in the ranges below, in ps,
+The models' slack less the flat slack lay in the ranges below, in ps,
 over the three corners.
 
 %(spread)s
