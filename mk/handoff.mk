@@ -126,13 +126,18 @@ $(HANDOFF_WORK)/model.func.sdc: $(HANDOFF_STEM).func.sdc
 	@grep -q '^set_driving_cell' $< || { echo "handoff: no set_driving_cell to remove from $<"; exit 1; }
 	grep -v '^set_driving_cell' $< > $@
 
+# The clock-to-output tables meet the flat arrivals at the SDC's port
+# load and at this second load, in fF
+HANDOFF_SLOPE_LOAD ?= 20
+
 # OpenSTA's model and the flat figures that its early and late copies
 # are set to go to the work folder
 $(HANDOFF_STEM).%.early.lib $(HANDOFF_STEM).%.late.lib: $(HANDOFF_STEM).%.spef $(HANDOFF_NETLIST) $(HANDOFF_WORK)/model.func.sdc \
   scripts/handoff_model.tcl scripts/handoff_model_bounds.py
 	$(call handoff_step,lib_$*,HANDOFF_CORNER=$* HANDOFF_LIBERTY="$(HANDOFF_LIBERTY_$*)" HANDOFF_NETLIST=$(HANDOFF_NETLIST) \
 	  HANDOFF_SPEF=$< HANDOFF_MODEL_SDC=$(HANDOFF_WORK)/model.func.sdc HANDOFF_MODEL=$(HANDOFF_WORK)/model.$*.lib \
-	  HANDOFF_FIGURES=$(HANDOFF_WORK)/figures.$*.txt $(HANDOFF_STA) scripts/handoff_model.tcl && \
+	  HANDOFF_FIGURES=$(HANDOFF_WORK)/figures.$*.txt HANDOFF_SLOPE_LOAD=$(HANDOFF_SLOPE_LOAD) \
+	  $(HANDOFF_STA) scripts/handoff_model.tcl && \
 	  $(PYTHON_EXE) scripts/handoff_model_bounds.py $(HANDOFF_WORK)/model.$*.lib $(HANDOFF_WORK)/figures.$*.txt \
 	  --early $(HANDOFF_STEM).$*.early.lib --late $(HANDOFF_STEM).$*.late.lib)
 

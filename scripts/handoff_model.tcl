@@ -51,26 +51,47 @@ foreach port [concat [all_inputs] [all_outputs]] {
   incr ports
 }
 
-# Outputs: the latest and earliest arrival and slew of each edge
-set outputs 0
+# Outputs: the latest and earliest arrival of each edge with the port's
+# external load, and the slews
+proc write_arrivals {output} {
+  set outputs 0
+  foreach port [all_outputs] {
+    set name [get_full_name $port]
+    set load [expr {([sta::port_ext_pin_cap $port max] + [sta::port_ext_wire_cap $port max]) * 1e15}]
+    foreach path_delay {max min} {
+      foreach edge {rise fall} {
+        set ends [find_timing_paths -${edge}_to $port -path_delay $path_delay -unconstrained]
+        if {[llength $ends] != 1} {
+          error "handoff_model.tcl: [llength $ends] $path_delay $edge paths to $name"
+        }
+        set end    [lindex $ends 0]
+        set clock  [get_property $end startpoint_clock]
+        set source [get_full_name [lindex [get_property $clock sources] 0]]
+        set last   [lindex [get_property $end points] end]
+        puts $output "arrival $name $path_delay $edge $source $load [get_property $last arrival]"
+      }
+    }
+    incr outputs
+  }
+  return $outputs
+}
+
+set outputs [write_arrivals $output]
 foreach port [all_outputs] {
-  set name   [get_full_name $port]
   set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
   foreach path_delay {max min} {
     foreach edge {rise fall} {
-      set ends [find_timing_paths -${edge}_to $port -path_delay $path_delay -unconstrained]
-      if {[llength $ends] != 1} {
-        error "handoff_model.tcl: [llength $ends] $path_delay $edge paths to $name"
-      }
-      set end    [lindex $ends 0]
-      set clock  [get_property $end startpoint_clock]
-      set source [get_full_name [lindex [get_property $clock sources] 0]]
-      set last   [lindex [get_property $end points] end]
-      puts $output "arrival $name $path_delay $edge $source [get_property $last arrival]"
-      puts $output "slew $name $path_delay $edge [expr {[$vertex slew $edge $path_delay] * 1e12}]"
+      puts $output "slew [get_full_name $port] $path_delay $edge [expr {[$vertex slew $edge $path_delay] * 1e12}]"
     }
   }
-  incr outputs
 }
+
+# The driver's delay tables leave out the port net's resistance, so the
+# arrivals are timed again with a second load to fit the tables' slope.
+# OpenSTA keeps each net's reduced parasitics with the load that they were
+# reduced with, so the SPEF is read again after the load changes.
+set_load $::env(HANDOFF_SLOPE_LOAD) [all_outputs]
+read_spef $::env(HANDOFF_SPEF)
+write_arrivals $output
 close $output
-puts "flat figures of $ports ports, arrivals of $outputs outputs"
+puts "flat figures of $ports ports, arrivals of $outputs outputs at two loads"

@@ -34,8 +34,8 @@ capacitances = {}
 for number, line in enumerate(read(arguments.figures).splitlines(), 1):
     words = line.split()
     try:
-        if words[0] == "arrival" and len(words) == 6 and words[2] in ("max", "min") and words[3] in ("rise", "fall"):
-            arrivals[words[1], words[2], words[3]] = (words[4], float(words[5]))
+        if words[0] == "arrival" and len(words) == 7 and words[2] in ("max", "min") and words[3] in ("rise", "fall"):
+            arrivals.setdefault((words[1], words[2], words[3]), {})[float(words[5])] = (words[4], float(words[6]))
         elif words[0] == "slew" and len(words) == 5 and words[2] in ("max", "min") and words[3] in ("rise", "fall"):
             slews[words[1], words[2], words[3]] = float(words[4])
         elif words[0] == "capacitance" and len(words) == 5:
@@ -79,6 +79,7 @@ table = re.compile(r'((cell|\w+_transition)_?(rise|fall)?\(\w+\) \{\s*index_1\("
 capacitance_line = re.compile(r"capacitance : ([\d.]+);")
 edits = {"early": [], "late": []}
 moves = {"early": [], "late": []}
+slopes = {"early": [], "late": []}
 scales = {"early": [], "late": []}
 outputs = set()
 pins = set()
@@ -126,22 +127,31 @@ for match in re.finditer(r'pin\("([^"]+)"\) \{', text):
     # driver's delay at the index less its delay at the pin capacitance
     # alone. That arrival was timed with the port's set_load as well, so
     # each table is moved to meet the flat arrival, late or early, at the
-    # pin capacitance plus that load, where the chip reads it. The
-    # transition tables are the driver's own and are scaled to the flat
-    # slew at the port there.
+    # pin capacitance plus that load, where the chip reads it. A slope in
+    # load is added to meet the flat arrival at the second load too, for
+    # the port net's resistance. The transition tables are the driver's
+    # own and are scaled to the flat slew at the port's load.
     for (kind, edge), found in sorted(tables.items()):
         index = [float(value) for value in found.group(4).split(",")]
         values = [float(value) for value in found.group(5).split(",")]
         for side, path_delay in SIDES:
-            here = interpolate(index, values, pin_capacitance[side] + load)
+            reference = pin_capacitance[side] + load
+            here = interpolate(index, values, reference)
             if kind == "delay":
-                if (name, path_delay, edge) not in arrivals:
-                    fail("output %s: no flat %s %s arrival" % (name, path_delay, edge))
-                launch, arrival = arrivals[name, path_delay, edge]
-                if launch != clock:
-                    fail("output %s: flat %s %s path from %s, model arc from %s" % (name, path_delay, edge, launch, clock))
-                moves[side].append(arrival - here)
-                changed = [value + arrival - here for value in values]
+                timed = arrivals.get((name, path_delay, edge), {})
+                if len(timed) != 2 or load not in timed:
+                    fail("output %s: flat %s %s arrivals at loads %s, expected %.4f fF and one other"
+                         % (name, path_delay, edge, sorted(timed), load))
+                second = [other for other in timed if other != load][0]
+                if any(launch != clock for launch, _ in timed.values()):
+                    fail("output %s: flat %s %s path from %s, model arc from %s"
+                         % (name, path_delay, edge, [launch for launch, _ in timed.values()], clock))
+                move = timed[load][1] - here
+                there = interpolate(index, values, pin_capacitance[side] + second)
+                slope = (timed[second][1] - there - move) / (second - load)
+                moves[side].append(move)
+                slopes[side].append(slope)
+                changed = [value + move + slope * (point - reference) for point, value in zip(index, values)]
             else:
                 if (name, path_delay, edge) not in slews or here <= 0:
                     fail("output %s: no flat %s %s slew or no model slew" % (name, path_delay, edge))
@@ -154,9 +164,9 @@ for match in re.finditer(r'pin\("([^"]+)"\) \{', text):
 
 if set(capacitances) - pins:
     fail("%d ports have no pin in the model, such as %s" % (len(set(capacitances) - pins), sorted(set(capacitances) - pins)[:5]))
-timed = set(name for name, _, _ in arrivals)
-if timed - outputs:
-    fail("%d outputs with flat arrivals have no arc in the model, such as %s" % (len(timed - outputs), sorted(timed - outputs)[:5]))
+arrived = set(name for name, _, _ in arrivals)
+if arrived - outputs:
+    fail("%d outputs with flat arrivals have no arc in the model, such as %s" % (len(arrived - outputs), sorted(arrived - outputs)[:5]))
 
 library = re.match(r"library \((\w+)\) \{", text)
 if not library:
@@ -174,6 +184,7 @@ for side, path in (("early", arguments.early), ("late", arguments.late)):
             output.write(written)
     except OSError as error:
         fail(str(error))
-    print("%s model: %d output arcs, delay tables moved %+.1f to %+.1f ps, transitions scaled %.2f to %.2f"
-          % (side, len(outputs), min(moves[side]), max(moves[side]), min(scales[side]), max(scales[side])))
+    print("%s model: %d output arcs, delay tables moved %+.1f to %+.1f ps with a slope of %+.3f to %+.3f ps/fF,"
+          " transitions scaled %.2f to %.2f" % (side, len(outputs), min(moves[side]), max(moves[side]),
+                                                 min(slopes[side]), max(slopes[side]), min(scales[side]), max(scales[side])))
 print("early model: %d pin capacitances at the Liberty minimum" % len(pins))
