@@ -345,7 +345,7 @@ with ``read_liberty -min`` and the late one with ``read_liberty -max``, so
 that hold is timed with the early model and setup with the late one. The
 late model alone is optimistic for hold at the outputs. Both models start
 from the one that write_timing_model writes, which misplaces the outputs'
-clock-to-output delays in two ways, each traced on run 11.
+clock-to-output delays in three ways, each traced on run 11.
 
 - It keeps one delay for the early and the late path of each arc, the
   latest. The flat earliest arrival of an output edge lies 8.3 to 30.6 ps
@@ -360,18 +360,31 @@ clock-to-output delays in two ways, each traced on run 11.
   4 fF port load as well, and the chip reads the table at the pin
   capacitance plus its own load, so the 4 fF is counted twice. It adds
   8.0 to 11.7 ps at SS, 5.7 to 7.6 ps at TT and 4.2 to 5.4 ps at FF.
+- Its tables follow the output driver's delay into a lumped load and
+  leave out the port net's resistance. Away from the 4 fF load, once the
+  first two faults were mended, the models' output arrivals at TT lay up
+  to 1.1 ps later than flat with a 1 fF port load and up to 4.0 ps
+  earlier with 20 fF.
 
 At trace_valid at TT, for example, the flat latest arrival is 259.7 ps
 (rising) and the earliest 246.6 ps (falling), where the single model read
 267.0 and 265.0 ps, 7.3 ps pessimistic for setup and 18.4 ps optimistic
 for hold. The hand-off step therefore moves each clock-to-output table of
-the late model to meet the flat latest arrival at the pin capacitance
-plus the SDC's port load, and each of the early model to meet the
-earliest there. It scales the transition tables to the flat slew at the
-port, which write_timing_model's tables understate by a factor of up to
-1.45 at SS, and the early model takes each pin's smallest capacitance.
-Away from the 4 fF load the tables follow the output driver's own delay
-and slew tables.
+the late model to meet the flat latest arrival at the pin capacitance plus
+the SDC's port load, and each of the early model to meet the earliest
+there. It adds a slope in load to each table so that it meets the flat
+arrival with a 20 fF port load as well (HANDOFF_SLOPE_LOAD), which adds
+0.035 to 0.297 ps per fF over the three corners. Timed once at TT against
+flat sessions with 1, 10 and 20 fF port loads, the models' output arrivals
+then lay within 0.4 ps of flat. It scales the transition tables to the
+flat slew at the SDC's load, which write_timing_model's tables understate
+by a factor of up to 1.45 at FF, and the early model takes each pin's
+smallest capacitance.
+
+OpenSTA keeps each net's reduced parasitics with the port load that they
+were reduced with. A flat timing that changes set_load after the first
+timing update must therefore read the SPEF again, as the hand-off step
+does for its second load, or it keeps timing the old load.
 
 11.1 Checks
 -----------
@@ -455,9 +468,10 @@ have changed. One view is rebuilt by naming its file, for example
 results folder are built without the flow by ``make handoff
 BUILD=folder HANDOFF_DB_DIR=results``, and ``make handoff-clean`` removes
 the views and the checks' work files. A whole build of run 11's views and
-checks with the early and late models took 31 minutes on two threads
-(1,867 s of wall time, 1,849 s by the sum of its step times). Run 5's
-build needed at most 4.7 GB of memory.
+checks with the early and late models took 28 minutes on two threads
+(1,654 s of wall time, 1,637 s by the sum of its step times), of which
+each corner's models took about 2 minutes and each Liberty check 4 to
+4.5 minutes. Run 5's build needed at most 4.7 GB of memory.
 
 12 Hold budget
 ==============

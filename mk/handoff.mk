@@ -192,7 +192,8 @@ $(HANDOFF_WORK)/lib.%.pass: $(HANDOFF_WORK)/flat.%.txt $(HANDOFF_WORK)/model.%.t
 
 $(HANDOFF_DIR)/notes.rst: $(HANDOFF_VIEWS) $(HANDOFF_PASSES) scripts/handoff_notes.py
 	$(PYTHON_EXE) scripts/handoff_notes.py --folder $(HANDOFF_DIR) --work $(HANDOFF_WORK) \
-	  --run "$(HANDOFF_RUN)" --source $(HANDOFF_DB_DIR) --tolerance $(HANDOFF_TOLERANCE) --output $@
+	  --run "$(HANDOFF_RUN)" --source $(HANDOFF_DB_DIR) --tolerance $(HANDOFF_TOLERANCE) \
+	  --slope-load $(HANDOFF_SLOPE_LOAD) --output $@
 
 # ----------------------------------------------------------------------
 # Faults

@@ -14,6 +14,7 @@ parser.add_argument("--work", required=True)
 parser.add_argument("--run", required=True)
 parser.add_argument("--source", required=True)
 parser.add_argument("--tolerance", required=True)
+parser.add_argument("--slope-load", required=True)
 parser.add_argument("--output", required=True)
 arguments = parser.parse_args()
 
@@ -157,10 +158,11 @@ corners differ only in the cells' Liberty. Each corner has an early and
 a late Liberty model, which the chip reads with ``read_liberty -min`` and
 ``read_liberty -max``. Both come from one OpenSTA session of their corner,
 with that SPEF and the functional SDC without its driving cell and
-derates. OpenSTA's model is written first, and then each clock-to-output
-table is moved to meet the flat latest or earliest arrival at the port's
-pin capacitance plus the SDC's port load, and its transitions are scaled
-to the flat slew there. The early model also takes each pin's smallest
+derates. OpenSTA's model is written first. Then each clock-to-output table
+is moved to meet the flat latest or earliest arrival at the port's pin
+capacitance plus the SDC's port load, and given a slope in load to meet
+the flat arrival with a port load of %(slope_load)s fF as well, and its
+transitions are scaled to the flat slew at the SDC's load. The early model also takes each pin's smallest
 capacitance from the cells' Liberty ranges. The SDC files are the block's constraints of
 the func and shift modes, with the reference register of each port budget
 named in place of the sign-off helper that chooses it.
@@ -189,9 +191,8 @@ over the three corners.
 
 %(spread)s
 
-A positive figure would be optimistic. The models agree with flat timing
-at the SDC's port load, and away from it the clock-to-output tables follow
-the output driver's own delay and slew tables.
+A positive figure would be optimistic. The check times the ports with the
+SDC's port load only.
 
 trace_rst_n, apb_presetn and scan_out are bounded by set_max_delay
 without a clock, which a timing model does not carry, so flat timing alone
@@ -224,6 +225,7 @@ are built, without the flow, by ``make handoff BUILD=folder
 HANDOFF_DB_DIR=results``. ``make handoff-fault`` shows each check failing
 on a broken copy of its view.
 """ % {"run": arguments.run, "source": arguments.source, "tolerance": arguments.tolerance,
+       "slope_load": arguments.slope_load,
        "spread": table(("ports", "check", "model less flat"), spread_rows),
        "views": table(("view", "file", "size", "build time"), view_rows),
        "checks": table(("check", "result", "time"), check_rows),
