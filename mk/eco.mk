@@ -17,11 +17,12 @@ eco: $(FLOW_RESULTS)/5_4_eco.odb
 # On run 10's routed block the stage's extracted timing gave the sign-off
 # run's worst setup at SS and FF and its worst hold at FF, so the margins
 # need cover only the estimated wires of the nets that the stage changes
-ECO_THREADS       := 4
+ECO_THREADS       := 6
 ECO_SLEW_MARGIN   := 10
 ECO_CAP_MARGIN    := 10
 ECO_SETUP_MARGIN  := 10
 ECO_HOLD_MARGIN   := 5
+ECO_ROUTE_PASSES  := 16
 
 # The setup repair stops the session on the routed block (ODB-0445 from
 # its undo journal), so it is left off
@@ -33,6 +34,7 @@ ECO_SETTINGS := NUM_CORES=$(ECO_THREADS) \
   ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
   ECO_REPAIR_SETUP=$(ECO_REPAIR_SETUP) \
   ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+  ECO_ROUTE_PASSES=$(ECO_ROUTE_PASSES) \
   SHIFT_SDC=$(CURDIR)/constraints/shift.sdc
 
 # ----------------------------------------------------------------------
