@@ -498,6 +498,12 @@ The limit is 8% of the cell area. 10,361 of the 129,778 standard cells
 before the scan chains were ordered by clock arrival, the block held
 13,468 hold buffers (5.13%), 9,895 of them on scan inputs.
 
+After release 1.2 the loop registers' wider hold uncertainty was limited to
+their functional inputs (specification, section 11.3). At global route this
+left 3,923 hold buffers (1.51%) in place of 4,969, with 877 on scan inputs in
+place of 1,950 (run 12). A routed block with this change has not been built
+yet, so the table above stays that of run 11.
+
 13 Not checked
 ==============
 
@@ -517,5 +523,6 @@ must cover them where they matter.
   SPEF files are one extraction and the corners differ only in the cells.
 - The repair stage on the routed database (``make eco``) in a whole
   build. It is in the flow after release 1.2, whose block was built
-  without it, and it has run only on a copy of run 10's routed database,
-  where it found nothing to repair.
+  without it. On copies of run 11's routed database it kept every wire
+  where it found nothing to repair, and where it repaired 59 removed hold
+  buffers it also routed 627 untouched nets again (run 12).

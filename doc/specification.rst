@@ -799,6 +799,27 @@ buffers into the tree stage and the shift step, against 3,411 at 15 ps,
 and still left the worst of those paths at 26.4 ps at global route
 (run 9).
 
+An uncertainty on a clock pin applies to every input that the register
+captures, and the loop registers' scan inputs need only the constraints'
+8 ps. While the 28 ps is set, the scan inputs of the loop registers are
+therefore taken out of the repair, and a second hold repair with the
+constraints' uncertainty follows, which covers them as it covers every
+other scan input. From run 11's placed database to global route this gave
+the hold buffers below (``make hold-budget`` on each global-route database,
+placement estimates, trial 12a).
+
+============================  ======  =========  =========
+path class                    mode    run 11     trial 12a
+============================  ======  =========  =========
+scan inputs (SI, lockup D)    shift   1,950      877
+register data pins            shift   339        339
+macro inputs                  func    1,142      1,091
+paths from input ports        func    1,047      1,048
+register data pins            func    491        568
+all hold buffers                      4,969      3,923
+share of cell area                    1.91%      1.51%
+============================  ======  =========  =========
+
 The hold buffers of a database are counted by the mode and the path class
 that they serve, at FF with the database's parasitics (``make hold-budget``).
 A run of hold buffers serves the endpoint of the worst hold path through its

@@ -57,10 +57,10 @@ $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_KEYS)/eco.key $(FLOW_RESULTS)/5_2_route.odb
 	$(call timed,eco,$(ECO_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
 
 # Finishing reads the stage's database. On a block that needs no repair
-# the stage keeps the routed wires and only fills, in 21 min (run 10's
-# routed database). A repair brings an incremental route that takes up the
-# whole block like the detailed route, and no such route has completed on
-# this block (run 6's record). ECO_IN_FLOW 0 leaves the stage out, and
+# the stage keeps the routed wires and only fills, in 16 min (run 12,
+# trial 12b). A repair brings a route whose passes visit the whole block
+# like the detailed route, with its memory, which took 1 h 43 min for 47
+# hold buffers (run 12, trial 12d). ECO_IN_FLOW 0 leaves the stage out, and
 # finishing then reads the detailed route with its filler cells. The
 # choice is part of the key that finishing follows.
 ECO_IN_FLOW := 1

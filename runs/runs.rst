@@ -9,14 +9,14 @@ Navelwort-TRC runs
 Every run of the physical flow that decided something is listed below,
 newest last. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, the
 10% macro derate and the specification's uncertainty, from placement
-parasitics and ideal clocks in runs 1 and 2. Runs 3, 4 and 9 give the
+parasitics and ideal clocks in runs 1 and 2. Runs 3, 4, 9 and 12 give the
 figures of the flow's own repair after global routing, with global-route
 parasitics and propagated clocks, setup at SS and hold (in ps) at both
 corners. Runs 5, 7, 8, 10 and 11 give the sign-off run's figures on the routed block, with
 extracted parasitics, over both modes and three corners; run 5's DRC count
 covers the 87 of 435 windows that the deck ran on. Areas are standard cells
 without taps, fill or macros, after placement in runs 1 and 2, after the
-tree stage in runs 3 and 4, after global route in run 9, and on the final
+tree stage in runs 3 and 4, after global route in runs 9 and 12, and on the final
 database in runs 5, 7, 8, 10 and 11.
 
 .. table:: Runs of the flow
@@ -35,4 +35,5 @@ database in runs 5, 7, 8, 10 and 11.
    9    8f6e1f5     global route        +40.1       0       +17.2  0         --   20,017    run09_hold_margin.rst
    10   7129ec1     GDS, sign-off run   +31.9       0       +7.3   0         0    18,996    run10_signoff.rst
    11   90f1fc2     GDS, sign-off run   +28.6       0       +7.9   0         0    18,996    run11_release.rst
+   12   701515c     global route        +40.3       0       +15.0  0         --   18,920    run12_trials.rst
    ===  ==========  ==================  ==========  ======  =====  ========  ===  ========  ==========================

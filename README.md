@@ -2,6 +2,8 @@
 
 Release 1.2, built by run 11 (commit 90f1fc2 in a clean checkout with an empty build folder; flow of commit 7129ec1, RTL of commit 24cf2d2), signed off: its sign-off run ended `SIGNOFF PASS navelwort_trc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, with every own check passed. The release run's verdict is quoted in `runs/release_1.2.rst`.
 
+Commit 90f1fc2 builds the signed-off block. The commits after it change the ECO stage, the loop registers' hold repair and the hand-off timing models, and no whole `make signoff` has built them yet. Their trials on run 11's databases are recorded in `runs/run12_trials.rst`.
+
 Navelwort-TRC is the PCIe transaction trace compressor for one x16 Gen5 root
 port. Each 1.0 GHz core cycle it takes up to four TLP headers from the
 controller's receive and transmit taps, timestamps and filters them against
@@ -79,17 +81,25 @@ hold uncertainty.
 
 Open, each listed in `signoff/pending` or below with its figure:
 
-- The ECO stage on the routed database is in the flow from the commit
-  after the release, and no whole `make signoff` has built it yet. On a
-  copy of run 10's routed database it found nothing to repair and only
-  filled the block, in 21 min (`runs/run11_release.rst`). When it does
-  repair, its route needs a full detailed route's memory, and no such
-  route has completed on this block.
-- The hand-off Liberty models keep one delay per output arc, and read the
-  outputs 18.9 to 34.4 ps optimistic for hold at SS, 13.0 to 21.5 ps at TT
-  and 9.4 to 14.3 ps at FF against flat timing (run 11), so the chip must
-  time hold at the block's outputs flat or keep 40 ps of margin there
-  (integration notes, section 11).
+- The ECO stage on the routed database is in the flow, and no whole
+  `make signoff` has built it yet. On a copy of run 11's routed database it
+  found nothing to repair and kept every routed wire exactly, and routing,
+  drc and lvs passed on its output (run 12, trial 12b). Its repair branch
+  was run once, on a copy of run 11's routed database without its eight
+  longest hold chains (run 12, trial 12d). It added 47 hold buffers, which
+  took shift hold at FF from -56.2 to +7.9 ps, legalized only them and
+  routed the 94 open and changed nets in 1 h 43 min. Its violation passes
+  also routed 627 untouched nets again (0.48%), so `make eco-wires` fails
+  on that output, and the route took a full detailed route's memory
+  (47.7 GB, with 8 GB in swap).
+- Detailed routing memory. The detailed route peaks at 48.9 GB resident
+  (47.8 GB by the router's own count) with 6 threads (run 11), against an
+  aim of 40 GB. The growth is the router's own data, which stays through
+  its later passes. Three changes aimed at it (the allocator's release of
+  freed blocks, fewer allocator arenas, tracks in the preferred direction
+  only) left the router within 2 GB of run 11's 29.6 GB at a fifth of the
+  first pass, or were stopped (run 12, trial 12c). The route needs the
+  whole machine, with swap space as a guard.
 - Size. The block holds 129,778 placed cells (run 11) against the
   requirements' estimate of about 48,000, at the smallest dictionary depth.
   The size plan gives the measured count by unit with its reasons
@@ -97,13 +107,17 @@ Open, each listed in `signoff/pending` or below with its figure:
   against a limit: the sign-off's size check passes.
 - The tag-table bank queues drop lookups at a sustained two completions per
   cycle to one bank (design review S5); drops are counted and recovered.
-- Hold buffers on scan inputs. 1,137 of the 1,941 scan input hold buffers
-  sit on the scan inputs of the loop registers, because the 28 ps hold
-  uncertainty on their clock pins applies to every path that they
-  capture, and the tree stage's repair times the scan inputs under the
-  functional constraints. The uncertainty is needed only on their
-  functional inputs. The cost is about 83 um2, 0.44% of cell area, within the 8%
-  budget (run 11's hold budget).
+- Hold buffers on scan inputs. The loop registers' 28 ps hold uncertainty
+  now reaches only their functional inputs, which took the block at
+  global route from 4,969 hold buffers (1.91% of cell area) to 3,923
+  (1.51%), and those on scan inputs from 1,950 to 877 (run 12, trial 12a).
+  The hold budget of a whole build with this change comes from the next
+  release build.
+- The Liberty models were checked at the SDC's 4 fF port load at every
+  corner. At TT they were within 0.4 ps of flat timing from 1 to 20 fF
+  (run 11's views), and other loads and corners were not checked. The
+  input constraints were taken at zero input slew, and their accuracy
+  under a chip driver's slew was not measured.
 
 ## RTL freeze
 
@@ -129,13 +143,14 @@ utilization (specification, section 9.1):
 
 `make handoff` builds the views from the final database into
 `build/handoff/` and checks each one (integration notes, sections 6 and
-11). Run 11's views were built and checked as listed below.
+11). Run 11's views were built and checked as listed below, the Liberty
+models by the hand-off scripts after release 1.2.
 
 | view | files | check on run 11 |
 |---|---|---|
 | GDS | `navelwort_trc.gds` | labels read by the LEF check |
 | LEF | `navelwort_trc.lef` | 963 signal pins and 2 supply pins match 965 netlist ports and 967 GDS labels |
-| Liberty | `navelwort_trc.{ss,tt,ff}.lib` | within 3 ps of flat timing at the worst port slacks and every input, within 45 ps at every output |
+| Liberty | `navelwort_trc.{ss,tt,ff}.{early,late}.lib`, read with `read_liberty -min` and `-max` | never optimistic and at most 5 ps pessimistic against flat timing at every port, for setup and hold; within 0.1 ps of flat on run 11's views |
 | netlist | `navelwort_trc.v`, `navelwort_trc.pg.v` | read by the SDC and Liberty checks |
 | SPEF | `navelwort_trc.{ss,tt,ff}.spef` | one extraction, the kit has one RC model |
 | SDC | `navelwort_trc.{func,shift}.sdc` | read into OpenSTA on the final netlist without a warning |
@@ -174,11 +189,11 @@ from an empty build folder, were as follows.
 | fill and finishing | 8 min |
 | sign-off run and own checks | 52 min, beside the release run and `make handoff` |
 
-The ECO stage, which run 11 did not include, adds about 21 min where it finds nothing to repair. The stages run with 8 threads and the detailed route with 6. The whole `make signoff` takes about 5 h.
+The ECO stage, which run 11 did not include, adds about 16 min where it finds nothing to repair (run 12, trial 12b). The stages run with 8 threads and the detailed route with 6. The whole `make signoff` takes about 5 h.
 
 Detailed routing peaked at 48.9 GB resident with 6 threads (run 11), so on a 48 GB
 machine it must run alone, with swap space as a guard. `make handoff`
-then takes about 22 minutes on 2 threads.
+then takes about 28 minutes on 2 threads.
 
 ## Use
 
@@ -206,13 +221,15 @@ check. Other targets:
 | `make check-cells` | hold-buffer area, SLVT share and utilization of the final database |
 | `make early` | `signoff run --early` on the placed database |
 | `make eco` | the repair stage on the routed database (extraction, slew, fanout and hold in both modes, each only where it fails), writing `5_4_eco.odb`, which finishing reads unless `ECO_IN_FLOW=0` |
-| `make hold-budget HOLD_RUN="run N"` | hold buffers by mode and path class, their area share and the SLVT share of the final database |
+| `make hold-budget` | hold buffers by mode and path class, their area share and the SLVT share of the final database; `HOLD_RUN="run N"` names the run, and the commit stands in for it |
+| `make eco-wires` | every net that the ECO stage did not route again against its wire in the routed database |
+| `make eco-trial` | a copy of the routed database without its eight longest hold chains, for a trial of the ECO stage's repair |
 | `make scan-trace` | the chain list against the netlist, cell by cell |
 | `make ir-layers IR_RUN="run N"` | after `make signoff`, the worst static drop of each rail split by layer against the specification's drop budget |
 | `make unit-cells` | the synthesized cell count of each unit, for the size plan |
 | `make handoff` | the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF per corner, SDC of both modes) and their checks, in `build/handoff` |
 | `make layout-picture` | a PNG of the final GDS: signal metals, the M8 and M9 supply straps and the macro outlines |
-| `make xcheck-fault`, `scan-sim-fault`, `scan-trace-fault`, `check-floorplan-fault`, `clock-report-fault`, `check-cells-fault`, `hold-budget-fault`, `ir-layers-fault`, `handoff-fault` | each own check on a broken input, which it must fail |
+| `make xcheck-fault`, `scan-sim-fault`, `scan-trace-fault`, `check-floorplan-fault`, `clock-report-fault`, `check-cells-fault`, `hold-budget-fault`, `eco-wires-fault`, `ir-layers-fault`, `handoff-fault` | each own check on a broken input, which it must fail |
 
 ## Layout
 
