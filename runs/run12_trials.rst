@@ -181,6 +181,17 @@ Its memory is that of a full detailed route, because every pass visits
 every worker of the block (section 4), and it does not fit the machine
 without swap.
 
+Finishing then ran on the repaired copy, and ``signoff run --only
+slack,electrical,routing,drc,lvs`` passed on it, with setup +28.5 ps and
+hold +7.9 ps worst over both modes and three corners::
+
+    PASS  lvs          7 of 7 items passed, 263 s
+    PASS  drc          3 of 3 items passed, 518 s
+    PASS  electrical   19 of 19 items passed, 610 s
+    PASS  slack        48 of 48 items passed, 611 s
+    PASS  routing      5 of 5 items passed, 1220 s
+    figures: wire_length_um=1.0383e+06 period_ns=1 setup_slack_ns=0.028544 hold_slack_ns=0.007929
+
 6 Not run
 =========
 

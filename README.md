@@ -88,7 +88,9 @@ Open, each listed in `signoff/pending` or below with its figure:
   was run once, on a copy of run 11's routed database without its eight
   longest hold chains (run 12, trial 12d). It added 47 hold buffers, which
   took shift hold at FF from -56.2 to +7.9 ps, legalized only them and
-  routed the 94 open and changed nets in 1 h 43 min. Its violation passes
+  routed the 94 open and changed nets in 1 h 43 min, and the sign-off's
+  slack, electrical, routing, drc and lvs checks passed on the finished
+  copy (setup +28.5 ps, hold +7.9 ps). Its violation passes
   also routed 627 untouched nets again (0.48%), so `make eco-wires` fails
   on that output, and the route took a full detailed route's memory
   (47.7 GB, with 8 GB in swap).
