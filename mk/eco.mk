@@ -24,8 +24,9 @@ ECO_SETUP_MARGIN  := 10
 ECO_HOLD_MARGIN   := 5
 ECO_ROUTE_PASSES  := 16
 
-# The setup repair stops the session on the routed block (ODB-0445 from
-# its undo journal), so it is left off
+# The full setup repair stops the session on the routed block (ODB-0445
+# from its undo journal), so it is left off, and setup is repaired by
+# threshold-voltage swaps, which keep every cell's place and wires
 ECO_REPAIR_SETUP  := 0
 
 ECO_SETTINGS := NUM_CORES=$(ECO_THREADS) \
