@@ -499,10 +499,20 @@ before the scan chains were ordered by clock arrival, the block held
 13,468 hold buffers (5.13%), 9,895 of them on scan inputs.
 
 After release 1.2 the loop registers' wider hold uncertainty was limited to
-their functional inputs (specification, section 11.3). At global route this
-left 3,923 hold buffers (1.51%) in place of 4,969, with 877 on scan inputs in
-place of 1,950 (run 12). A routed block with this change has not been built
-yet, so the table above stays that of run 11.
+their functional inputs (specification, section 11.3). Run 13, a whole
+build with this change that did not pass the sign-off (section 13), gave
+the budget below on its final database.
+
+==============================  =====  =======  =========  =========
+path class                      mode   buffers  area um2   cell area
+==============================  =====  =======  =========  =========
+scan inputs (SI, lockup D)      shift  882      64.3       0.34%
+register data pins              shift  339      24.7       0.13%
+macro inputs                    func   1,047    76.3       0.40%
+paths from input ports          func   1,048    76.4       0.40%
+register data pins              func   607      44.3       0.23%
+all                                    3,923    286.0      1.51%
+==============================  =====  =======  =========  =========
 
 13 Not checked
 ==============
@@ -521,8 +531,9 @@ must cover them where they matter.
   average power.
 - The RC corners. The kit's extraction rules hold one model, so the three
   SPEF files are one extraction and the corners differ only in the cells.
-- The repair stage on the routed database (``make eco``) in a whole
-  build. It is in the flow after release 1.2, whose block was built
-  without it. On copies of run 11's routed database it kept every wire
-  where it found nothing to repair, and where it repaired 59 removed hold
-  buffers it also routed 627 untouched nets again (run 12).
+- The repair stage on the routed database (``make eco``) in a passing
+  whole build. In run 13 its setup swaps removed the wires of six nets, so
+  that build failed the sign-off's lvs and parasitics checks. On copies of
+  run 11's routed database it kept every wire where it found nothing to
+  repair, and where it repaired 59 removed hold buffers it also routed 627
+  untouched nets again (run 12).

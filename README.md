@@ -2,7 +2,7 @@
 
 Release 1.2, built by run 11 (commit 90f1fc2 in a clean checkout with an empty build folder; flow of commit 7129ec1, RTL of commit 24cf2d2), signed off: its sign-off run ended `SIGNOFF PASS navelwort_trc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, with every own check passed. The release run's verdict is quoted in `runs/release_1.2.rst`.
 
-Commit 90f1fc2 builds the signed-off block. The commits after it change the ECO stage, the loop registers' hold repair and the hand-off timing models, and no whole `make signoff` has built them yet. Their trials on run 11's databases are recorded in `runs/run12_trials.rst`.
+Commit 90f1fc2 builds the signed-off block. The commits after it change the ECO stage, the loop registers' hold repair and the hand-off timing models. Run 13, the first whole `make signoff` of them from an empty build folder, is not signed off: its ECO stage repaired 0.5 ps of setup at SS by swapping two cells to SLVT, and the swaps removed the wires of those cells' six nets, so lvs and parasitics failed (`runs/run13_release.rst`). The stage now swaps masters itself, and no whole build has run that yet. The trials on run 11's databases are recorded in `runs/run12_trials.rst`.
 
 Navelwort-TRC is the PCIe transaction trace compressor for one x16 Gen5 root
 port. Each 1.0 GHz core cycle it takes up to four TLP headers from the
@@ -81,27 +81,32 @@ hold uncertainty.
 
 Open, each listed in `signoff/pending` or below with its figure:
 
-- The ECO stage on the routed database is in the flow, and no whole
-  `make signoff` has built it yet. On a copy of run 11's routed database it
-  found nothing to repair and kept every routed wire exactly, and routing,
-  drc and lvs passed on its output (run 12, trial 12b). Its repair branch
-  was run once, on a copy of run 11's routed database without its eight
-  longest hold chains (run 12, trial 12d). It added 47 hold buffers, which
-  took shift hold at FF from -56.2 to +7.9 ps, legalized only them and
-  routed the 94 open and changed nets in 1 h 43 min, and the sign-off's
-  slack, electrical, routing, drc and lvs checks passed on the finished
-  copy (setup +28.5 ps, hold +7.9 ps). Its violation passes
-  also routed 627 untouched nets again (0.48%), so `make eco-wires` fails
-  on that output, and the route took a full detailed route's memory
-  (47.7 GB, with 8 GB in swap).
+- The ECO stage. Run 13's stage found 0.5 ps of setup missing at SS and
+  repaired it with two threshold-voltage swaps (+34.9 ps after), but the
+  resizer's swap removed the wires of the six nets on those cells, and the
+  sign-off's lvs and parasitics checks and `make eco-wires` failed on them
+  (run 13). The stage now swaps each master itself, which on a copy of run
+  13's routed database swapped one cell (+31.2 ps) and kept every wire,
+  and no whole build has used it yet. Its repair
+  branch with new buffers ran once, on a copy of run 11's routed database
+  without its eight longest hold chains (run 12, trial 12d). It added 47
+  hold buffers, which took shift hold at FF from -56.2 to +7.9 ps,
+  legalized only them and routed the 94 open and changed nets in 1 h 43
+  min, and the sign-off's slack, electrical, routing, drc and lvs checks
+  passed on the finished copy. Its violation passes also routed 627
+  untouched nets again (0.48%), so `make eco-wires` fails on that output,
+  and the route took a full detailed route's memory (47.7 GB, with 8 GB in
+  swap).
 - Detailed routing memory. The detailed route peaks at 48.9 GB resident
-  (47.8 GB by the router's own count) with 6 threads (run 11), against an
-  aim of 40 GB. The growth is the router's own data, which stays through
-  its later passes. Three changes aimed at it (the allocator's release of
-  freed blocks, fewer allocator arenas, tracks in the preferred direction
-  only) left the router within 2 GB of run 11's 29.6 GB at a fifth of the
-  first pass, or were stopped (run 12, trial 12c). The route needs the
-  whole machine, with swap space as a guard.
+  (47.8 GB by the router's own count) with 6 threads (runs 11 and 13),
+  against an aim of 40 GB. Three changes aimed at it (the allocator's
+  release of freed blocks, fewer allocator arenas, tracks in the preferred
+  direction only) left the router within 2 GB of run 11's 29.6 GB at a
+  fifth of the first pass, or were stopped (run 12, trial 12c). With the
+  jemalloc allocator the router's memory fell back to 8.9 GB between
+  groups of workers and rose to 34.0 GB at half of the first pass, against
+  37.1 GB in run 11, so its data is live while a group runs (run 13, trial
+  13a). The route needs the whole machine, with swap space as a guard.
 - Size. The block holds 129,778 placed cells (run 11) against the
   requirements' estimate of about 48,000, at the smallest dictionary depth.
   The size plan gives the measured count by unit with its reasons
@@ -109,12 +114,13 @@ Open, each listed in `signoff/pending` or below with its figure:
   against a limit: the sign-off's size check passes.
 - The tag-table bank queues drop lookups at a sustained two completions per
   cycle to one bank (design review S5); drops are counted and recovered.
-- Hold buffers on scan inputs. The loop registers' 28 ps hold uncertainty
-  now reaches only their functional inputs, which took the block at
-  global route from 4,969 hold buffers (1.91% of cell area) to 3,923
-  (1.51%), and those on scan inputs from 1,950 to 877 (run 12, trial 12a).
-  The hold budget of a whole build with this change comes from the next
-  release build.
+- Release 1.3. No whole build has passed the sign-off since release 1.2,
+  so the hand-off views of the early and late Liberty models have been
+  built and checked on run 11's database only (run 12). Run 13's routed
+  block held 3,923 hold buffers (1.51% of cell area), 882 of them on scan
+  inputs against run 11's 1,941, once the loop registers' hold
+  uncertainty reached only their functional inputs (run 13, `make
+  hold-budget`).
 - The Liberty models were checked at the SDC's 4 fF port load at every
   corner. At TT they were within 0.4 ps of flat timing from 1 to 20 fF
   (run 11's views), and other loads and corners were not checked. The
