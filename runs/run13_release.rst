@@ -245,6 +245,59 @@ the flow.
 The sign-off run of commit 869b229 was stopped before its verdict. The
 release run and ``make handoff`` on run 13's final database were stopped
 before they ended, and ``make handoff-fault`` was not run, because the
-database has six open nets. The stage's own swaps (commit 67fa8bd) ran
-on a copy of run 13's routed database only, and finishing and the
-sign-off run have not been run on their output.
+database has six open nets. The stage's own swaps (commit 67fa8bd) were
+then built with finishing and the sign-off run in run 14 (section 9).
+
+9 Run 14: the stage's own swaps in the whole build
+==================================================
+
+Run 14 is ``make signoff SIGNOFF_FLAGS=--record HOLD_RUN="run 14"`` of
+commit cb367e6 in run 13's clone. The stage keys found every stage up to
+the detailed route unchanged by content, so it built the ECO stage,
+finishing and the sign-off run on run 13's routed database. The stage
+took 74 s of extraction and 913 s of timing, repair and fill, and
+finishing 415 s. It swapped one cell and kept every wire::
+
+    before     func   SS          -0.5      19.1       0       0       0
+    after      func   SS          31.2      19.1       0       0       0
+    after      func   FF          84.3       8.8       0       0       0
+    cells swapped            1
+    nets routed again        0
+    swapped _209102_ OR3x1_ASAP7_75t_R OR3x1_ASAP7_75t_SL
+
+The sign-off run passed, and every own check passed beside it, the wire
+check among them::
+
+    SIGNOFF PASS navelwort_trc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    setup/func/SS  0.031197 ns (at least 0), capture_slots[429]_reg/QN to u_filter.compare_match[20]_reg/D
+    setup/func/TT  0.074575 ns (at least 0), scan_lockup_0_906/Q to fifo_word[129]_reg/SI
+    hold/func/FF   0.008839 ns (at least 0), u_trace_fifo.read_pointer[4]_reg/QN to u_trace_fifo.u_slice3.u_macro/raddr_in[4]
+    drop/VDD       1.4377 % (at most 2), 10.1 mV at clkgroup_208 (273.564, 55.89)
+    drop/VSS       1.8003 % (at most 2), 12.6 mV at clkgroup_204 (273.564, 27.54)
+    PASS eco wires: all 128601 kept nets have their routed wires
+
+The table compares run 14's sign-off figures with run 11's.
+
+=====================================  ===========================  ===========================
+class                                  run 11                       run 14
+=====================================  ===========================  ===========================
+setup, func, SS / TT / FF              +28.6 / +76.6 / +86.1 ps     +31.2 / +74.6 / +84.3 ps
+hold, func and shift, worst            +7.9 ps at FF                +8.8 ps at FF
+clock slew at TT                       26.8 ps                      25.3 ps
+IR drop, VDD / VSS                     1.44% / 1.79%                1.44% / 1.80%
+power                                  119.8 mW                     119.8 mW
+placed cells                           129,778                      128,741
+hold buffers, of cell area             4,969, 1.91%                 3,923, 1.51%
+SLVT share                             7.98%                        8.09%
+=====================================  ===========================  ===========================
+
+The run wrote its figures to runs/signoff.csv, which now holds run 14's,
+and the clock report rewrote scripts/clock_groups.rst. Run 14 is not
+release 1.3: its stages up to the detailed route come from run 13's
+invocation of commit 869b229, whose flow files up to that stage equal
+cb367e6's, and the release run and ``make handoff-fault`` were not run on
+it. ``make handoff HANDOFF_RUN="run 14"`` was started on its final
+database in a second clone.
+
+.. image:: run14_layout.png
+

@@ -2,7 +2,7 @@
 
 Release 1.2, built by run 11 (commit 90f1fc2 in a clean checkout with an empty build folder; flow of commit 7129ec1, RTL of commit 24cf2d2), signed off: its sign-off run ended `SIGNOFF PASS navelwort_trc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, with every own check passed. The release run's verdict is quoted in `runs/release_1.2.rst`.
 
-Commit 90f1fc2 builds the signed-off block. The commits after it change the ECO stage, the loop registers' hold repair and the hand-off timing models. Run 13, the first whole `make signoff` of them from an empty build folder, is not signed off: its ECO stage repaired 0.5 ps of setup at SS by swapping two cells to SLVT, and the swaps removed the wires of those cells' six nets, so lvs and parasitics failed (`runs/run13_release.rst`). The stage now swaps masters itself, and no whole build has run that yet. The trials on run 11's databases are recorded in `runs/run12_trials.rst`.
+Commit 90f1fc2 builds release 1.2. The commits after it change the ECO stage, the loop registers' hold repair and the hand-off timing models. Run 13, the first whole `make signoff` of them from an empty build folder, failed the sign-off: its ECO stage repaired 0.5 ps of setup at SS by the resizer's threshold-voltage swaps, which removed the wires of six nets. Run 14, the same build from the ECO stage on with the stage's own swaps (commit cb367e6), passed: `SIGNOFF PASS navelwort_trc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, with every own check passed, setup +31.2 ps at SS and hold +8.8 ps at FF (`runs/run13_release.rst`, section 9). Release 1.3 is not declared, since no single build from an empty folder has passed and its release run and `make handoff-fault` were not run. The table below stays that of release 1.2.
 
 Navelwort-TRC is the PCIe transaction trace compressor for one x16 Gen5 root
 port. Each 1.0 GHz core cycle it takes up to four TLP headers from the
@@ -14,9 +14,9 @@ records into 256-bit words. The words cross to the 800 MHz trace clock in a
 four-macro FIFO and leave by valid/ready. Rules and counters sit behind a
 32-bit APB. The block is implemented flat in ASAP7 (`navelwort_trc`).
 
-![Routed block of run 11: signal metals, M8 and M9 supply straps, macro outlines](runs/run11_layout.png)
+![Routed block of run 14: signal metals, M8 and M9 supply straps, macro outlines](runs/run14_layout.png)
 
-The picture shows run 11's GDS: the signal metals M2 to M7, the M8 and M9
+The picture shows run 14's GDS: the signal metals M2 to M7, the M8 and M9
 supply straps and the outlines of the ten register-file macros (six
 tag-table macros along the bottom left, four FIFO macros at the right
 edge).
@@ -82,18 +82,16 @@ hold uncertainty.
 Open, each listed in `signoff/pending` or below with its figure:
 
 - The ECO stage. Run 13's stage found 0.5 ps of setup missing at SS and
-  repaired it with two threshold-voltage swaps (+34.9 ps after), but the
-  resizer's swap removed the wires of the six nets on those cells, and the
-  sign-off's lvs and parasitics checks and `make eco-wires` failed on them
-  (run 13). The stage now swaps each master itself, which on a copy of run
-  13's routed database swapped one cell (+31.2 ps) and kept every wire,
-  and no whole build has used it yet. Its repair
-  branch with new buffers ran once, on a copy of run 11's routed database
-  without its eight longest hold chains (run 12, trial 12d). It added 47
-  hold buffers, which took shift hold at FF from -56.2 to +7.9 ps,
-  legalized only them and routed the 94 open and changed nets in 1 h 43
-  min, and the sign-off's slack, electrical, routing, drc and lvs checks
-  passed on the finished copy. Its violation passes also routed 627
+  repaired it with the resizer's threshold-voltage swaps, which removed
+  the wires of the six nets on the swapped cells, so the sign-off failed
+  (run 13). The stage now swaps each master itself: in run 14 it swapped
+  one cell (+31.2 ps), kept every wire and the block passed the sign-off.
+  Its repair branch with new buffers ran once, on a copy of run 11's
+  routed database without its eight longest hold chains (run 12, trial
+  12d). It added 47 hold buffers, which took shift hold at FF from -56.2
+  to +7.9 ps, legalized only them and routed the 94 open and changed nets
+  in 1 h 43 min, and the sign-off's slack, electrical, routing, drc and lvs
+  checks passed on the finished copy. Its violation passes also routed 627
   untouched nets again (0.48%), so `make eco-wires` fails on that output,
   and the route took a full detailed route's memory (47.7 GB, with 8 GB in
   swap).
@@ -114,13 +112,13 @@ Open, each listed in `signoff/pending` or below with its figure:
   against a limit: the sign-off's size check passes.
 - The tag-table bank queues drop lookups at a sustained two completions per
   cycle to one bank (design review S5); drops are counted and recovered.
-- Release 1.3. No whole build has passed the sign-off since release 1.2,
-  so the hand-off views of the early and late Liberty models have been
-  built and checked on run 11's database only (run 12). Run 13's routed
-  block held 3,923 hold buffers (1.51% of cell area), 882 of them on scan
-  inputs against run 11's 1,941, once the loop registers' hold
-  uncertainty reached only their functional inputs (run 13, `make
-  hold-budget`).
+- Release 1.3. Run 14 passed the sign-off, but it was built in two
+  invocations (run 13 to the detailed route from an empty folder, then
+  run 14 from the ECO stage on), and its release run and `make
+  handoff-fault` were not run. Its routed block holds 3,923 hold buffers
+  (1.51% of cell area), 882 of them on scan inputs against run 11's 1,941,
+  since the loop registers' hold uncertainty reaches only their
+  functional inputs (`make hold-budget`).
 - The Liberty models were checked at the SDC's 4 fF port load at every
   corner. At TT they were within 0.4 ps of flat timing from 1 to 20 fF
   (run 11's views), and other loads and corners were not checked. The
