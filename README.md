@@ -35,8 +35,8 @@ Release 1.1 was run 10 (`runs/release_1.1.rst`), and release 1.0 was run
 Every figure below comes from run 11, one `make signoff
 SIGNOFF_FLAGS=--record HOLD_RUN="run 11"` of commit 90f1fc2 in a fresh
 clone whose build folder started empty, unless its row names another run.
-The sign-off run's figures are in `runs/signoff.csv` and the run record in
-`runs/run11_release.rst`.
+The run record is `runs/run11_release.rst`. `runs/signoff.csv` now holds
+the figures of run 14, the last passing sign-off run.
 
 | target | specification | measured | run |
 |---|---|---|---|
