@@ -296,8 +296,15 @@ and the clock report rewrote scripts/clock_groups.rst. Run 14 is not
 release 1.3: its stages up to the detailed route come from run 13's
 invocation of commit 869b229, whose flow files up to that stage equal
 cb367e6's, and the release run and ``make handoff-fault`` were not run on
-it. ``make handoff HANDOFF_RUN="run 14"`` was started on its final
-database in a second clone.
+it. ``make handoff HANDOFF_RUN="run 14"`` built the views from its final
+database in a second clone (``HANDOFF_DB_DIR`` naming run 14's results
+folder) and every check passed::
+
+    PASS 963 signal pins (846 north, 117 west) and 2 supply pins match 965 netlist ports and 967 GDS labels
+    PASS func: navelwort_trc.func.sdc reads without a warning, clocks apb_pclk core_clk trace_clk
+    PASS SS models never optimistic and at most 5.0 ps pessimistic against flat at every port
+    PASS TT models never optimistic and at most 5.0 ps pessimistic against flat at every port
+    PASS FF models never optimistic and at most 5.0 ps pessimistic against flat at every port
 
 .. image:: run14_layout.png
 
