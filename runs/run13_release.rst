@@ -295,8 +295,7 @@ The run wrote its figures to runs/signoff.csv, which now holds run 14's,
 and the clock report rewrote scripts/clock_groups.rst. Run 14 is not
 release 1.3: its stages up to the detailed route come from run 13's
 invocation of commit 869b229, whose flow files up to that stage equal
-cb367e6's, and the release run and ``make handoff-fault`` were not run on
-it. ``make handoff HANDOFF_RUN="run 14"`` built the views from its final
+cb367e6's, and the release run was not run on it. ``make handoff HANDOFF_RUN="run 14"`` built the views from its final
 database in a second clone (``HANDOFF_DB_DIR`` naming run 14's results
 folder) and every check passed::
 
@@ -305,6 +304,13 @@ folder) and every check passed::
     PASS SS models never optimistic and at most 5.0 ps pessimistic against flat at every port
     PASS TT models never optimistic and at most 5.0 ps pessimistic against flat at every port
     PASS FF models never optimistic and at most 5.0 ps pessimistic against flat at every port
+
+``make handoff-fault`` then failed each check on its broken copy::
+
+    FAIL LEF pin trace_ready_n is no port of the netlist
+    FAIL TT setup trace_valid: model 425.8 ps, flat 475.8 ps, 50.0 ps pessimistic, over 5.0
+    FAIL TT hold trace_valid: model 135.8 ps, flat 132.8 ps, 3.0 ps optimistic
+    FAIL func: Warning 366: navelwort_trc.func.sdc line 86, port 'trace_ready_n' not found.
 
 .. image:: run14_layout.png
 

@@ -2,7 +2,7 @@
 
 Release 1.2, built by run 11 (commit 90f1fc2 in a clean checkout with an empty build folder; flow of commit 7129ec1, RTL of commit 24cf2d2), signed off: its sign-off run ended `SIGNOFF PASS navelwort_trc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, with every own check passed. The release run's verdict is quoted in `runs/release_1.2.rst`.
 
-Commit 90f1fc2 builds release 1.2. The commits after it change the ECO stage, the loop registers' hold repair and the hand-off timing models. Run 13, the first whole `make signoff` of them from an empty build folder, failed the sign-off: its ECO stage repaired 0.5 ps of setup at SS by the resizer's threshold-voltage swaps, which removed the wires of six nets. Run 14, the same build from the ECO stage on with the stage's own swaps (commit cb367e6), passed: `SIGNOFF PASS navelwort_trc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, with every own check passed, setup +31.2 ps at SS and hold +8.8 ps at FF (`runs/run13_release.rst`, section 9). Release 1.3 is not declared, since no single build from an empty folder has passed and its release run and `make handoff-fault` were not run. The table below stays that of release 1.2.
+Commit 90f1fc2 builds release 1.2. The commits after it change the ECO stage, the loop registers' hold repair and the hand-off timing models. Run 13, the first whole `make signoff` of them from an empty build folder, failed the sign-off: its ECO stage repaired 0.5 ps of setup at SS by the resizer's threshold-voltage swaps, which removed the wires of six nets. Run 14, the same build from the ECO stage on with the stage's own swaps (commit cb367e6), passed: `SIGNOFF PASS navelwort_trc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, with every own check passed, setup +31.2 ps at SS and hold +8.8 ps at FF (`runs/run13_release.rst`, section 9). Release 1.3 is not declared, since no single build from an empty folder has passed and its release run was not run; `make handoff` and `make handoff-fault` passed on run 14. The table below stays that of release 1.2.
 
 Navelwort-TRC is the PCIe transaction trace compressor for one x16 Gen5 root
 port. Each 1.0 GHz core cycle it takes up to four TLP headers from the
@@ -114,8 +114,8 @@ Open, each listed in `signoff/pending` or below with its figure:
   cycle to one bank (design review S5); drops are counted and recovered.
 - Release 1.3. Run 14 passed the sign-off, but it was built in two
   invocations (run 13 to the detailed route from an empty folder, then
-  run 14 from the ECO stage on), and its release run and `make
-  handoff-fault` were not run. Its routed block holds 3,923 hold buffers
+  run 14 from the ECO stage on), and its release run was not run.
+  `make handoff` and `make handoff-fault` passed on it. Its routed block holds 3,923 hold buffers
   (1.51% of cell area), 882 of them on scan inputs against run 11's 1,941,
   since the loop registers' hold uncertainty reaches only their
   functional inputs (`make hold-budget`).
