@@ -178,7 +178,7 @@ nominal latency by planned offsets of at most 120 ps either way, and each
 offset must lie within 15 ps of its plan at each corner. The offset table
 is written by ``make clock-report`` from the final database with its
 extraction, one corner a session and without the OCV derates, into the
-generated file scripts/clock_groups.rst, beside its generator. The tables below are run 11's.
+generated file scripts/clock_groups.rst, beside its generator. The tables below are run 15's.
 
 The nominal latency is the insertion delay of the registers and FIFO
 macro clock pins outside the groups, and skew is the spread of those
@@ -187,12 +187,12 @@ latencies, in ps. Both are limited at SS, to 350 ps and 80 ps.
 =========  ======  =====  =========  ====  ======
 clock      corner  sinks  insertion  skew  result
 =========  ======  =====  =========  ====  ======
-core_clk   SS      17933  290.4      75.9  pass
-core_clk   TT      17933  227.0      67.3  pass
-core_clk   FF      17933  192.5      63.7  pass
-trace_clk  SS      836    159.3      24.2  pass
-trace_clk  TT      836    123.6      21.4  pass
-trace_clk  FF      836    104.6      20.8  pass
+core_clk   SS      17933  290.0      74.6  pass
+core_clk   TT      17933  226.8      66.5  pass
+core_clk   FF      17933  192.3      63.2  pass
+trace_clk  SS      836    159.6      24.5  pass
+trace_clk  TT      836    123.7      21.7  pass
+trace_clk  FF      836    104.7      21.0  pass
 =========  ======  =====  =========  ====  ======
 
 Each group's offset is its mean latency less the nominal latency at the
@@ -201,18 +201,18 @@ same corner, in ps, and the plan is given by scripts/clock_offsets.tcl.
 ===============  ======  =======  =====  ========  ==========  ======
 group            corner  nominal  plan   achieved  difference  result
 ===============  ======  =======  =====  ========  ==========  ======
-outbound_macros  SS      290.4    -70.0  -69.0     +1.0        pass
-outbound_macros  TT      227.0    -54.1  -55.3     -1.2        pass
-outbound_macros  FF      192.5    -46.2  -48.4     -2.2        pass
-inbound_macros   SS      290.4    -70.0  -65.5     +4.5        pass
-inbound_macros   TT      227.0    -52.5  -47.4     +5.1        pass
-inbound_macros   FF      192.5    -43.4  -38.3     +5.1        pass
-outbound_loop    SS      290.4    -30.0  -23.0     +7.0        pass
-outbound_loop    TT      227.0    -22.4  -13.3     +9.1        pass
-outbound_loop    FF      192.5    -19.1  -8.5      +10.6       pass
-inbound_loop     SS      290.4    -30.0  -29.9     +0.1        pass
-inbound_loop     TT      227.0    -20.4  -20.8     -0.4        pass
-inbound_loop     FF      192.5    -15.9  -16.3     -0.4        pass
+outbound_macros  SS      290.0    -70.0  -68.3     +1.7        pass
+outbound_macros  TT      226.8    -54.1  -54.8     -0.7        pass
+outbound_macros  FF      192.3    -46.2  -47.9     -1.7        pass
+inbound_macros   SS      290.0    -70.0  -71.3     -1.3        pass
+inbound_macros   TT      226.8    -52.5  -52.9     -0.4        pass
+inbound_macros   FF      192.3    -43.4  -43.4     -0.0        pass
+outbound_loop    SS      290.0    -30.0  -22.5     +7.5        pass
+outbound_loop    TT      226.8    -22.4  -12.8     +9.6        pass
+outbound_loop    FF      192.3    -19.1  -8.1      +11.0       pass
+inbound_loop     SS      290.0    -30.0  -28.1     +1.9        pass
+inbound_loop     TT      226.8    -20.4  -19.3     +1.1        pass
+inbound_loop     FF      192.3    -15.9  -14.9     +1.0        pass
 ===============  ======  =======  =====  ========  ==========  ======
 
 The reason for each offset is the path class that sets it, and the slack
@@ -222,10 +222,10 @@ class that pays gives up the offset at every corner.
 ===============  ==================================  =============  ==================================
 group            set by                              slack bought   paid by
 ===============  ==================================  =============  ==================================
-outbound_macros  macro input hold                    48.4 ps at FF  write path, read register to macro
-inbound_macros   macro input hold                    38.3 ps at FF  write path, read register to macro
-outbound_loop    write path, read register to macro  23.0 ps at SS  read path, macro to read register
-inbound_loop     write path, read register to macro  29.9 ps at SS  read path, macro to read register
+outbound_macros  macro input hold                    47.9 ps at FF  write path, read register to macro
+inbound_macros   macro input hold                    43.4 ps at FF  write path, read register to macro
+outbound_loop    write path, read register to macro  22.5 ps at SS  read path, macro to read register
+inbound_loop     write path, read register to macro  28.1 ps at SS  read path, macro to read register
 ===============  ==================================  =============  ==================================
 
 8 Estimates
@@ -263,7 +263,7 @@ ends only, sees more drop than the block's report gives. At chip level the drop 
 the integrator divides the chip's IR budget between the chip grid and the
 block, and the block's measured drop is given in its sign-off report.
 
-The sign-off's static IR check of run 11, at the workload's 119.8 mW at TT
+The sign-off's static IR check of run 15, at the workload's 119.8 mW at TT
 (66.1 mW of it in the macros, an estimate, section 8), gave the drops
 below from these feed points, in mV, against a limit of 2% of 0.7 V on
 each rail.
@@ -272,7 +272,7 @@ each rail.
 rail   mV    share  worst place
 =====  ====  =====  ==========================================
 VDD    10.1  1.44%  clock group buffer at (273.6, 55.9) um
-VSS    12.6  1.79%  clock group buffer at (273.6, 27.5) um
+VSS    12.6  1.80%  clock group buffer at (273.6, 27.5) um
 =====  ====  =====  ==========================================
 
 10 Integration requirements
@@ -413,19 +413,19 @@ early and late models, read with ``-min`` and ``-max``, in a wrapper under
 the same budgets, each moved by its reference register's clock arrival.
 trace_rst_n, apb_presetn and scan_out are bounded only by set_max_delay
 without a clock, which a model does not carry, and are left to flat
-timing. The worst port slacks of run 11 are given below,
+timing. The worst port slacks of run 15 are given below,
 in ps.
 
 ======  ===========  ============  ==========  ===========
 corner  setup, flat  setup, model  hold, flat  hold, model
 ======  ===========  ============  ==========  ===========
-SS      193.0        193.0         29.5        29.5
-TT      337.9        337.9         27.6        27.6
-FF      414.8        414.8         19.4        19.4
+SS      194.0        194.0         28.6        28.6
+TT      338.7        338.7         26.7        26.7
+FF      415.7        415.7         19.3        19.3
 ======  ===========  ============  ==========  ===========
 
-At every port of run 11, input and output, the models' setup and hold
-slacks equal the flat slacks to 0.1 ps at SS, TT and FF, so the chip
+At every port of runs 11 and 15, input and output, the models' setup and
+hold slacks equal the flat slacks to 0.1 ps at SS, TT and FF, so the chip
 times the block's outputs through the models without a margin of its
 own. The single model that came before read the outputs of run 11 4.4 to
 11.7 ps pessimistic for setup and 9.4 to 34.4 ps optimistic for hold. The
@@ -433,17 +433,17 @@ check holds the models at the SDC's 4 fF port load only. The slacks are
 without derates and so differ from the sign-off run's.
 
 Each check is seen to fail on a broken copy of its view by ``make
-handoff-fault``, as listed below for run 11.
+handoff-fault``, as listed below for run 15.
 
 ============================  ======================================  ==============================================
 target                        broken copy                             failing line
 ============================  ======================================  ==============================================
 handoff-lef-fault             LEF with trace_ready renamed            FAIL LEF pin trace_ready_n is no port of the
                               trace_ready_n                           netlist
-handoff-lib-fault             TT late model with trace_valid's        FAIL TT setup trace_valid: model 425.5 ps,
-                              clock-to-output arc 50 ps slower        flat 475.5 ps, 50.0 ps pessimistic, over 5.0
-handoff-lib-optimistic-fault  TT early model with trace_valid's       FAIL TT hold trace_valid: model 136.2 ps, flat
-                              clock-to-output arc 3 ps slower         133.2 ps, 3.0 ps optimistic
+handoff-lib-fault             TT late model with trace_valid's        FAIL TT setup trace_valid: model 424.9 ps,
+                              clock-to-output arc 50 ps slower        flat 474.9 ps, 50.0 ps pessimistic, over 5.0
+handoff-lib-optimistic-fault  TT early model with trace_valid's       FAIL TT hold trace_valid: model 136.6 ps, flat
+                              clock-to-output arc 3 ps slower         133.6 ps, 3.0 ps optimistic
 handoff-sdc-fault             func SDC naming trace_ready_n           FAIL func: Warning 366: navelwort_trc.func.sdc
                                                                       line 86, port 'trace_ready_n' not found.
 ============================  ======================================  ==============================================
@@ -480,39 +480,29 @@ Hold buffers are the delay cells that the tree stage, the shift step and
 the global route's repair insert for hold, and the delay cells at the scan
 input ports. ``make hold-budget`` sorts them by the mode and path class
 whose hold they serve, at the fast corner with the flow's extraction of
-the final database. The figures of run 11 are given below.
-
-==============================  =====  =======  =========  =========
-path class                      mode   buffers  area um2   cell area
-==============================  =====  =======  =========  =========
-scan inputs (SI, lockup D)      shift  1,941    141.5      0.74%
-register data pins              shift  339      24.7       0.13%
-macro inputs                    func   1,134    82.7       0.44%
-paths from input ports          func   1,047    76.3       0.40%
-register data pins              func   508      37.0       0.19%
-all                                    4,969    362.2      1.91%
-==============================  =====  =======  =========  =========
-
-The limit is 8% of the cell area. 10,361 of the 129,778 standard cells
-(7.98%) are SLVT, against at most 28%, and no hold buffer is SLVT. In run 5,
-before the scan chains were ordered by clock arrival, the block held
-13,468 hold buffers (5.13%), 9,895 of them on scan inputs.
-
-After release 1.2 the loop registers' wider hold uncertainty was limited to
-their functional inputs (specification, section 11.3). Run 13, a whole
-build with this change that did not pass the sign-off (section 13), gave
-the budget below on its final database.
+the final database. The figures of run 15, the block of release 1.3, are
+given below.
 
 ==============================  =====  =======  =========  =========
 path class                      mode   buffers  area um2   cell area
 ==============================  =====  =======  =========  =========
 scan inputs (SI, lockup D)      shift  882      64.3       0.34%
 register data pins              shift  339      24.7       0.13%
-macro inputs                    func   1,047    76.3       0.40%
+macro inputs                    func   1,049    76.5       0.40%
 paths from input ports          func   1,048    76.4       0.40%
-register data pins              func   607      44.3       0.23%
+register data pins              func   605      44.1       0.23%
 all                                    3,923    286.0      1.51%
 ==============================  =====  =======  =========  =========
+
+The limit is 8% of the cell area. 10,419 of the 128,741 standard cells
+(8.09%) are SLVT, against at most 28%, and no hold buffer is SLVT.
+
+In release 1.2 (run 11) the loop registers' wider hold uncertainty applied
+to every path that they capture, their scan inputs included, and the block
+held 4,969 hold buffers (1.91%), 1,941 of them on scan inputs. Since then
+it reaches only their functional inputs (specification, section 11.3). In
+run 5, before the scan chains were ordered by clock arrival, the block held
+13,468 hold buffers (5.13%), 9,895 of them on scan inputs.
 
 13 Not checked
 ==============
@@ -531,9 +521,8 @@ must cover them where they matter.
   average power.
 - The RC corners. The kit's extraction rules hold one model, so the three
   SPEF files are one extraction and the corners differ only in the cells.
-- The repair stage on the routed database (``make eco``) in a passing
-  whole build. In run 13 its setup swaps removed the wires of six nets, so
-  that build failed the sign-off's lvs and parasitics checks. On copies of
-  run 11's routed database it kept every wire where it found nothing to
-  repair, and where it repaired 59 removed hold buffers it also routed 627
-  untouched nets again (run 12).
+- The repair stage's branch that adds cells (``make eco``). In run 15,
+  the whole build of release 1.3, the stage swapped one cell and kept
+  every wire. Where it repaired 59 removed hold buffers on a copy of run
+  11's routed database it also routed 627 untouched nets again (run 12),
+  so a repair that adds cells has not passed the wire check.

@@ -1,9 +1,5 @@
 # Navelwort-TRC
 
-Release 1.2, built by run 11 (commit 90f1fc2 in a clean checkout with an empty build folder; flow of commit 7129ec1, RTL of commit 24cf2d2), signed off: its sign-off run ended `SIGNOFF PASS navelwort_trc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, with every own check passed. The release run's verdict is quoted in `runs/release_1.2.rst`.
-
-Commit 90f1fc2 builds release 1.2. The commits after it change the ECO stage, the loop registers' hold repair and the hand-off timing models. Run 13, the first whole `make signoff` of them from an empty build folder, failed the sign-off: its ECO stage repaired 0.5 ps of setup at SS by the resizer's threshold-voltage swaps, which removed the wires of six nets. Run 14, the same build from the ECO stage on with the stage's own swaps (commit cb367e6), passed: `SIGNOFF PASS navelwort_trc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, with every own check passed, setup +31.2 ps at SS and hold +8.8 ps at FF (`runs/run13_release.rst`, section 9). Release 1.3 is not declared, since no single build from an empty folder has passed and its release run was not run; `make handoff` and `make handoff-fault` passed on run 14. The table below stays that of release 1.2.
-
 Navelwort-TRC is the PCIe transaction trace compressor for one x16 Gen5 root
 port. Each 1.0 GHz core cycle it takes up to four TLP headers from the
 controller's receive and transmit taps, timestamps and filters them against
@@ -14,87 +10,83 @@ records into 256-bit words. The words cross to the 800 MHz trace clock in a
 four-macro FIFO and leave by valid/ready. Rules and counters sit behind a
 32-bit APB. The block is implemented flat in ASAP7 (`navelwort_trc`).
 
-![Routed block of run 14: signal metals, M8 and M9 supply straps, macro outlines](runs/run14_layout.png)
+Release 1.3, built by run 15 (commit d27f7bf in a clean checkout with an empty build folder), signed off: its sign-off run ended `SIGNOFF PASS navelwort_trc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, with every own check passed. The release run's verdict is quoted in `runs/release_1.3.rst`.
 
-The picture shows run 14's GDS: the signal metals M2 to M7, the M8 and M9
+Three changes separate it from release 1.2 (run 11). The flow now includes the ECO stage, which took the worst setup path at SS from +0.2 to +31.0 ps by one threshold-voltage swap and kept every routed wire. The loop registers' wider hold uncertainty reaches only their functional inputs, which took the scan-input hold buffers from 1,941 to 882. The hand-off Liberty models are early and late models that are never optimistic against flat timing.
+
+![Routed block of run 15: signal metals, M8 and M9 supply straps, macro outlines](runs/run15_layout.png)
+
+The picture shows run 15's GDS: the signal metals M2 to M7, the M8 and M9
 supply straps and the outlines of the ten register-file macros (six
 tag-table macros along the bottom left, four FIFO macros at the right
 edge).
 
-Run 11 is the block of this release (`runs/run11_release.rst`). It is
-one `make signoff` from an empty build folder of the flow and RTL that
-run 10 built, and its sign-off run passed every check, with every own
-check beside it. Run 10 differs from run 8 in two places: the scan chains
-take core_clk's flops last, so that no chain leaves core_clk, and the loop
-registers' clock pins carry 28 ps of hold uncertainty during hold repair.
-Release 1.1 was run 10 (`runs/release_1.1.rst`), and release 1.0 was run
-7, which missed setup at one scan lockup step (`runs/release_1.0.rst`).
+Run 15 is the block of this release (`runs/run15_release.rst`). It is
+one `make signoff` from an empty build folder, the ECO stage included, and
+its sign-off run passed every check, with every own check beside it.
+Release 1.2 was run 11 (`runs/release_1.2.rst`), release 1.1 was run 10
+(`runs/release_1.1.rst`), and release 1.0 was run 7, which missed setup at
+one scan lockup step (`runs/release_1.0.rst`).
 
 ## Targets and results
 
-Every figure below comes from run 11, one `make signoff
-SIGNOFF_FLAGS=--record HOLD_RUN="run 11"` of commit 90f1fc2 in a fresh
-clone whose build folder started empty, unless its row names another run.
-The run record is `runs/run11_release.rst`. `runs/signoff.csv` now holds
-the figures of run 14, the last passing sign-off run.
+Every figure below comes from run 15, one `make signoff
+SIGNOFF_FLAGS=--record HOLD_RUN="run 15"` of commit d27f7bf in a fresh
+clone whose build folder started empty, unless its row names another
+source. The run record is `runs/run15_release.rst`, and
+`runs/signoff.csv` holds its recorded figures.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS, TT and FF, func | met with extracted parasitics | +28.6, +76.6 and +86.1 ps | run 11 |
-| setup, shift | met | +4,631 ps at SS | run 11 |
-| hold, func and shift, SS to FF | met | +7.9 ps at FF in both modes | run 11 |
-| slew, capacitance, fanout | 0.25 ns, the Liberty limits, 32 | 0.234 ns at SS, none over | run 11 |
-| clock slew | 60 ps | 26.8 ps at TT | run 11 |
-| core_clk insertion delay at SS | at most 350 ps | 290.4 ps | run 11, `make clock-report` |
-| skew outside the groups at SS | at most 80 ps | 75.9 ps core_clk, 24.2 ps trace_clk | run 11, `make clock-report` |
-| group offsets | within 120 ps, and 15 ps of plan | within 10.6 ps of plan at SS, TT and FF (`scripts/clock_groups.rst`) | run 11, `make clock-report` |
-| port register skew | 50 ps core_clk, 62.5 ps trace_clk | 16.7 and 12.2 ps at SS | run 11 |
-| static IR drop | at most 2% per rail | 1.44% VDD (10.1 mV), 1.79% VSS (12.6 mV), from bump points on the M9 straps | run 11 |
-| power at TT, workload | | 119.8 mW, 66.1 mW of it in the macros (an estimate) | run 11 |
-| trace drain under sustained load | 100% | 100% | run 11, bench |
-| placed standard cells | about 48,000 (requirements' estimate, a miss: specification, section 8) | 129,778 on the final database | run 11 |
-| synthesized cells | 45,000 planned | 121,805 | run 11 |
+| setup at SS, TT and FF, func | met with extracted parasitics | +31.0, +75.7 and +85.4 ps | run 15 |
+| setup, shift | met | +4,632 ps at SS | run 15 |
+| hold, func and shift, SS to FF | met | +8.6 ps at FF in both modes | run 15 |
+| slew, capacitance, fanout | 0.25 ns, the Liberty limits, 32 | 0.228 ns at SS, none over | run 15 |
+| clock slew | 60 ps | 25.8 ps at TT | run 15 |
+| core_clk insertion delay at SS | at most 350 ps | 290.0 ps | run 15, `make clock-report` |
+| skew outside the groups at SS | at most 80 ps | 74.6 ps core_clk, 24.5 ps trace_clk | run 15, `make clock-report` |
+| group offsets | within 120 ps, and 15 ps of plan | within 11.0 ps of plan at SS, TT and FF (`scripts/clock_groups.rst`) | run 15, `make clock-report` |
+| port register skew | 50 ps core_clk, 62.5 ps trace_clk | 17.9 and 12.8 ps at SS | run 15 |
+| static IR drop | at most 2% per rail | 1.44% VDD (10.1 mV), 1.80% VSS (12.6 mV), from bump points on the M9 straps | run 15 |
+| power at TT, workload | | 119.8 mW, 66.1 mW of it in the macros (an estimate) | run 15 |
+| trace drain under sustained load | 100% | 100% | run 15, bench |
+| placed standard cells | about 48,000 (requirements' estimate, a miss: specification, section 8) | 128,741 on the final database | run 15 |
+| synthesized cells | 45,000 planned | 121,805 | run 15 |
 | DICT_DEPTH | 8 to 32, nearest 48,000 cells | 8 | set after run 1 |
-| starting utilization | 52% | 52.76% | run 11, `make check-cells` |
-| final utilization | | 56.04% | run 11 |
+| starting utilization | 52% | 52.76% | run 15, `make check-cells` |
+| final utilization | | 55.84% | run 15 |
 | outline | 2:1, long side north, 41,200 to 41,300 um2 | 287.28 x 143.64 um, 41,265 um2 | frozen |
-| SLVT share | at most 28% of cells | 7.98% | run 11 |
-| hold buffers | under 8% of cell area | 1.91% (4,969 buffers) | run 11, `make hold-budget` |
-| scan chains | 16, balanced within 10% | 16 of 1,226 to 1,227 flops; shift simulation and chain trace pass on the final netlist | run 11 |
-| global route overflow | none | none | run 11 |
-| detailed route | no violation | 0 violations | run 11 |
-| DRC, LVS | no class of error beyond a stock block's | pass (DRC deck of 258 rules; LVS against the routed database, macros as black boxes, no device extracted) | run 11 |
-| line and branch coverage | 90% | 99.6% lines, 98.5% branches | run 11 |
-| mutants | all killed | 100%, control 100% | run 11 |
+| SLVT share | at most 28% of cells | 8.09% | run 15 |
+| hold buffers | under 8% of cell area | 1.51% (3,923 buffers, 882 on scan inputs) | run 15, `make hold-budget` |
+| scan chains | 16, balanced within 10% | 16 of 1,226 to 1,227 flops; shift simulation and chain trace pass on the final netlist | run 15 |
+| global route overflow | none | none | run 15 |
+| detailed route | no violation | 0 violations | run 15 |
+| DRC, LVS | no class of error beyond a stock block's | pass (DRC deck of 258 rules on 87 of the 435 windows; LVS against the routed database, macros as black boxes, no device extracted) | run 15 |
+| line and branch coverage | 90% | 99.6% lines, 98.5% branches | run 15 |
+| mutants | all killed | 100%, control 100% | run 15 |
+| hand-off Liberty models | never optimistic, at most 5 ps pessimistic | within 0.1 ps of flat timing at every port at SS, TT and FF | run 15, `make handoff` |
 
 ## Status
 
-Closed by run 11: setup and hold in both modes at every corner, slew,
+Closed by run 15: setup and hold in both modes at every corner, slew,
 capacitance and fanout, clock slew, skew and the four clock groups'
 offsets, static IR drop, the hold-buffer budget, DRC, LVS and every
 function check of the sign-off (lock, design, bench, coverage, mutants,
-gate-level simulation, equivalence, structure, crossings). The setup miss
-of runs 7 and 8 at the scan lockup step from core_clk to trace_clk is gone
-with the step itself, and the hold misses of run 8 on inbound bank 2's
-loop registers are repaired before routing by the loop registers' wider
-hold uncertainty.
+gate-level simulation, equivalence, structure, crossings). The ECO stage
+is part of the build, and its wire check passed on run 15.
 
 Open, each listed in `signoff/pending` or below with its figure:
 
-- The ECO stage. Run 13's stage found 0.5 ps of setup missing at SS and
-  repaired it with the resizer's threshold-voltage swaps, which removed
-  the wires of the six nets on the swapped cells, so the sign-off failed
-  (run 13). The stage now swaps each master itself: in run 14 it swapped
-  one cell (+31.2 ps), kept every wire and the block passed the sign-off.
-  Its repair branch with new buffers ran once, on a copy of run 11's
-  routed database without its eight longest hold chains (run 12, trial
-  12d). It added 47 hold buffers, which took shift hold at FF from -56.2
-  to +7.9 ps, legalized only them and routed the 94 open and changed nets
-  in 1 h 43 min, and the sign-off's slack, electrical, routing, drc and lvs
-  checks passed on the finished copy. Its violation passes also routed 627
-  untouched nets again (0.48%), so `make eco-wires` fails on that output,
-  and the route took a full detailed route's memory (47.7 GB, with 8 GB in
-  swap).
+- The ECO stage's repair branch with new cells. It ran once, on a copy of
+  run 11's routed database without its eight longest hold chains (run 12,
+  trial 12d). It added 47 hold buffers, which took shift hold at FF from
+  -56.2 to +7.9 ps, legalized only them and routed the 94 open and changed
+  nets in 1 h 43 min, and the sign-off's slack, electrical, routing, drc
+  and lvs checks passed on the finished copy. Its violation passes also
+  routed 627 untouched nets again (0.48%), so `make eco-wires` fails on
+  that output, and the route took a full detailed route's memory (47.7 GB,
+  with 8 GB in swap). The stage's setup repair by its own threshold-voltage
+  swaps keeps every wire (runs 14 and 15).
 - Detailed routing memory. The detailed route peaks at 48.9 GB resident
   (47.8 GB by the router's own count) with 6 threads (runs 11 and 13),
   against an aim of 40 GB. Three changes aimed at it (the allocator's
@@ -105,20 +97,13 @@ Open, each listed in `signoff/pending` or below with its figure:
   groups of workers and rose to 34.0 GB at half of the first pass, against
   37.1 GB in run 11, so its data is live while a group runs (run 13, trial
   13a). The route needs the whole machine, with swap space as a guard.
-- Size. The block holds 129,778 placed cells (run 11) against the
+- Size. The block holds 128,741 placed cells (run 15) against the
   requirements' estimate of about 48,000, at the smallest dictionary depth.
   The size plan gives the measured count by unit with its reasons
   (specification, section 8). This is a miss against the estimate, not
   against a limit: the sign-off's size check passes.
 - The tag-table bank queues drop lookups at a sustained two completions per
   cycle to one bank (design review S5); drops are counted and recovered.
-- Release 1.3. Run 14 passed the sign-off, but it was built in two
-  invocations (run 13 to the detailed route from an empty folder, then
-  run 14 from the ECO stage on), and its release run was not run.
-  `make handoff` and `make handoff-fault` passed on it. Its routed block holds 3,923 hold buffers
-  (1.51% of cell area), 882 of them on scan inputs against run 11's 1,941,
-  since the loop registers' hold uncertainty reaches only their
-  functional inputs (`make hold-budget`).
 - The Liberty models were checked at the SDC's 4 fF port load at every
   corner. At TT they were within 0.4 ps of flat timing from 1 to 20 fF
   (run 11's views), and other loads and corners were not checked. The
@@ -149,14 +134,13 @@ utilization (specification, section 9.1):
 
 `make handoff` builds the views from the final database into
 `build/handoff/` and checks each one (integration notes, sections 6 and
-11). Run 11's views were built and checked as listed below, the Liberty
-models by the hand-off scripts after release 1.2.
+11). Run 15's views were built and checked as listed below.
 
-| view | files | check on run 11 |
+| view | files | check on run 15 |
 |---|---|---|
 | GDS | `navelwort_trc.gds` | labels read by the LEF check |
 | LEF | `navelwort_trc.lef` | 963 signal pins and 2 supply pins match 965 netlist ports and 967 GDS labels |
-| Liberty | `navelwort_trc.{ss,tt,ff}.{early,late}.lib`, read with `read_liberty -min` and `-max` | never optimistic and at most 5 ps pessimistic against flat timing at every port, for setup and hold; within 0.1 ps of flat on run 11's views |
+| Liberty | `navelwort_trc.{ss,tt,ff}.{early,late}.lib`, read with `read_liberty -min` and `-max` | never optimistic and at most 5 ps pessimistic against flat timing at every port, for setup and hold; within 0.1 ps of flat at SS, TT and FF |
 | netlist | `navelwort_trc.v`, `navelwort_trc.pg.v` | read by the SDC and Liberty checks |
 | SPEF | `navelwort_trc.{ss,tt,ff}.spef` | one extraction, the kit has one RC model |
 | SDC | `navelwort_trc.{func,shift}.sdc` | read into OpenSTA on the final netlist without a warning |
@@ -182,7 +166,7 @@ a scratch folder; nothing there is committed.
 ## Rebuilding
 
 `make signoff` builds the block from an empty `build/` to GDS and runs the
-sign-off and the own checks. The stage times of run 11, which started
+sign-off and the own checks. The stage times of run 15, which started
 from an empty build folder, were as follows.
 
 | stage | wall time |
@@ -190,16 +174,17 @@ from an empty build folder, were as follows.
 | synthesis | 6 min |
 | floorplan to placement | 14 min |
 | tree stage and shift step | 37 min |
-| global route | 11 min |
-| detailed route | 3 h 17 min |
-| fill and finishing | 8 min |
-| sign-off run and own checks | 52 min, beside the release run and `make handoff` |
+| global route | 13 min |
+| detailed route | 3 h 1 min |
+| ECO stage | 17 min |
+| fill and finishing | 6 min |
+| sign-off run and own checks | 37 min, beside the release run and `make handoff` |
 
-The ECO stage, which run 11 did not include, adds about 16 min where it finds nothing to repair (run 12, trial 12b). The stages run with 8 threads and the detailed route with 6. The whole `make signoff` takes about 5 h.
+The stages run with 8 threads and the detailed route with 6. The whole `make signoff` of run 15 took 5 h 11 min.
 
-Detailed routing peaked at 48.9 GB resident with 6 threads (run 11), so on a 48 GB
+Detailed routing peaked at 48.9 GB resident with 6 threads (runs 11 and 15), so on a 48 GB
 machine it must run alone, with swap space as a guard. `make handoff`
-then takes about 28 minutes on 2 threads.
+then takes about 45 minutes on 2 threads beside the sign-off run (run 15), and 28 minutes alone (run 11).
 
 ## Use
 
