@@ -12,7 +12,7 @@ floorplan, timing budgets across boundaries and corners, the clock and power
 plans, and the design's own hazards. Each finding has a case that fails. The
 plan was fixed before the RTL, and the fixed plan was reviewed again, which
 gave S1 to S6. The admission change of V1 was reviewed again, which gave A1
-to A5.
+to A5, and the release 1.4 change gave L1 and L2.
 
 1 Findings
 ==========
@@ -134,6 +134,19 @@ A5   the rates count double words,     medium    the rates are counted in record
      1.6 headers per ns (40%), not               the expected skip and drop rates of both
      2.1 (53%), and 1.6 latency                  runs are derived
      records against the tracker's 2
+L1   a trace reset discards the core   medium    a loss is shown by a second marker, by a  make model-test
+     reset's marker word while skips             first marker with a non-zero count, or
+     are pending, so one marker reads            by STATUS, and the marker rule after a
+     (4, 2), STATUS shows no loss,               core reset is qualified
+     and SKIPPED_SLOTS exceeds the
+     announced sum that the decoder
+     was told to expect equal
+L2   a slot skipped in the cycle of    low       the table rows and the loss table say     +test=trace_reset,
+     the loss, with STATUS bit 1                 that counts begin in the cycle after the  make model-test
+     already set, is announced                   loss
+     nowhere, while the case table
+     said slots skipped in the trace
+     reset are announced
 ===  ================================  ========  ========================================  ============================
 
 2 Second review
@@ -221,7 +234,34 @@ straddles two words. It now counts records per word and derives the skip and
 drop rates that the workload and overflow runs check (Navelwort-TRC
 specification, section 5.2).
 
-4 Open rows
+4 Release 1.4 review
+====================
+
+The release 1.4 change, which clears the pending skip count at a loss, was
+reviewed against the interface specification and the trace format by
+working the skip and loss cases through the patched RTL, with a bench of the
+coder and packer and one of the whole block. The RTL held in every case
+worked: a count pending at the loss, skips while the trace side is in reset,
+a skip one cycle before, at and after the loss, a second reset before the
+marker, a skip record falling due next to the loss, the packer's grant in the
+clear cycle, the saturated header field and the counter identities. An
+earlier form of the patch let a skip record start in the clear cycle and
+leave with a count of 0 in the new epoch, and the patch now holds it back.
+The two findings concern the documents and the reference model.
+
+L1. The interface specification took one marker and no pending loss in
+STATUS as proof that no loss had followed the core reset, and then required
+SKIPPED_SLOTS to equal the announced counts. A trace reset that discards the
+core reset's marker word before it leaves breaks both. The rule now also
+counts a first marker with a non-zero word or record count as a loss
+(interface specification, sections 2.4 and 3.6).
+
+L2. The case table said that slots skipped while the trace side is in reset
+are announced after the release, but a slot skipped up to and including the
+cycle of the loss belongs to the old epoch and is announced nowhere. The
+rows now say that the counts begin in the cycle after the loss.
+
+5 Open rows
 ===========
 
 The tree stage of run 4 gave the first clock report. For R5, the early

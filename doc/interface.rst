@@ -243,7 +243,8 @@ address   name               counts
 Under sustained load the block keeps what the trace port can drain and skips
 the rest at the coder's input, before any dictionary lookup (3.7). A skipped
 slot is counted in SKIPPED_SLOTS and announced in the next header record or
-skip record (3.9).
+skip record of its epoch (3.9), unless a loss comes first and leaves it
+unannounced (3.6).
 
 A record is lost when the packer discards it before its word is closed, which
 happens only at a trace-side or core reset (3.6), and it is then counted in
@@ -265,13 +266,20 @@ three double words, a lost word holds at most two header records.
   the loss markers that follow.
 - The passed slots equal SKIPPED_SLOTS plus HEADER_RECORDS plus the header
   records among LOST_RECORDS.
+- While the trace and STATUS show no loss since the core reset (3.6),
+  SKIPPED_SLOTS equals the sum of the skip records' counts and the header
+  records' skip fields that reach the trace port. After a loss, SKIPPED_SLOTS
+  is larger by the slots that a loss left unannounced (3.6), which no record
+  and no marker field gives. Both hold as long as no skip field reads 3, and
+  the sum is otherwise a lower bound.
 - The header records that reach the trace port equal HEADER_RECORDS less the
   header records of the lost words, which is at least HEADER_RECORDS less twice
   LOST_WORDS.
 
 A core reset clears the counters, so words held in the FIFO at a core reset
 are counted nowhere, and the marker that follows a core reset reads 0 words
-and 0 records.
+and 0 records, unless a trace reset came before that marker reached the trace
+port.
 
 3 Trace format
 ==============
@@ -315,8 +323,8 @@ word    bits     field
 0       26       requester literal follows
 0       25:24    address: 00 none, 01 dictionary index, 10 literal follows (two words)
 0       23       attribute literal follows
-0       22:21    passed slots skipped since the previous header or skip record, in
-                 slot order, 3 for three or more (3.7)
+0       22:21    passed slots skipped since the previous header or skip record of
+                 its epoch, in slot order, 3 for three or more (3.7)
 0       20:16    requester dictionary index (zero when the literal follows)
 0       15:0     time delta in core cycles
 1       31:24    Fmt and Type
@@ -422,6 +430,40 @@ word that is written begins with a loss marker, followed by a time sync
 record before the first header record. A core reset starts a new epoch, so the
 first word after a core reset also begins with a loss marker.
 
+A loss also clears the coder's count of the passed slots that were skipped
+and not yet announced (3.7, 3.9), so that the skip counts of the new epoch
+count only slots skipped in it. The cycle of a trace reset's loss is the
+first core cycle in which the core side sees the trace side in reset (STATUS
+bit 1). The passed slots in the coder's lookup stage in that cycle or before
+belong to the old epoch, whether they were admitted or skipped, and those
+from the next cycle on belong to the new epoch. The slots skipped from the
+next cycle on while the trace side stays in reset therefore belong to the new
+epoch, and its header or skip records announce them after the release. A slot skipped in the old
+epoch is left unannounced by the loss when its count is still pending at the
+loss, or when the header or skip record that announces it is discarded at the
+loss, in the packer or in the FIFO. It stays counted in SKIPPED_SLOTS. No
+skip record starts in the cycle after the loss, in which the coder clears its
+dictionaries and the count, so a skip record never reads 0.
+
+A decoder may therefore conclude the following. The skip records and header
+skip fields that follow a loss marker, up to the next marker, count only
+passed slots skipped after the last loss that the marker stands for (5), and
+each such slot at most once. The
+trace does not give the number of slots that a loss left unannounced, and a
+marker that reads 0 words and 0 records can follow such slots, so only
+SKIPPED_SLOTS counts them (2.4).
+
+The trace and STATUS show a loss since the core reset when the trace since
+the core reset holds a second loss marker, when its first marker reads a
+non-zero word or record count, or when STATUS shows a loss pending. A loss
+that they do not show came before any word after the core reset was begun
+and discarded nothing, and it left no skipped slot unannounced. A slot is
+skipped only in a cycle in which coder records are admitted or wait in the
+coder's stages or the packer's record queue (3.7), and the loss that leaves
+it unannounced either discards these records or their words, which the
+markers that follow count (2.4), or comes after one of them reached the trace
+port, so that the loss's marker is a second one or still pending.
+
 Latency records carry no dictionary index and are not discarded for their
 epoch. A partly filled word that is discarded at a loss is counted as lost
 records, not as a lost word.
@@ -452,8 +494,9 @@ least a third of the slots admitted in any two consecutive admitting cycles
 other tap first).
 
 Every header record carries in double word 0 bits 22 and 21 the number of
-passed slots skipped between it and the header or skip record before it, in
-the order of cycles and then of slots, 3 for three or more. A skipped receive
+passed slots skipped between it and the header or skip record before it in
+its epoch, or the start of its epoch when there is none (3.6), in the order of
+cycles and then of slots, 3 for three or more. A skipped receive
 slot of a cycle in which the transmit tap had priority is therefore announced
 by the first admitted slot after it in that order, which can be a transmit
 slot of the same cycle. SKIPPED_SLOTS has the exact count.
@@ -490,7 +533,7 @@ word    bits     field
 0       31:29    kind, 110
 0       28:0     zero
 1       31:0     passed slots skipped since the previous header or skip
-                 record, 2^32 - 1 when more
+                 record of its epoch, 2^32 - 1 when more
 ======  =======  ==========================================================
 
 The coder writes a skip record in a cycle in which slots have been skipped
@@ -500,9 +543,12 @@ the previous one), and the grant is at least 1. A slot skipped just before
 traffic stops or tracing is disabled is therefore announced within
 2 x IDLE_CYCLES + 40 core cycles plus 75 trace cycles of its slot while
 trace_ready is 1, which includes the drain of a full FIFO. A skip record
-belongs to its epoch like a header record and is discarded with it at a loss
-(3.6). Between two losses, SKIPPED_SLOTS equals the sum of the skip records'
-counts and the header records' skip fields as long as no field reads 3.
+belongs to its epoch like a header record and is discarded with it at a loss,
+and it counts at least one slot (3.6). Between
+two losses, SKIPPED_SLOTS counts the slots skipped in the epoch between them
+(3.6). Their number equals the sum of that epoch's skip records' counts and
+header records' skip fields that reach the trace port, as long as no field
+reads 3, plus the slots that the second loss leaves unannounced.
 
 4 Tag tracker
 =============
@@ -688,8 +734,10 @@ core    timestamp, filter, coder, tracker     slots presented while it is assert
                                               accepted, and the first word after the flush
                                               begins with a loss marker; APB accesses end
                                               with PSLVERR and read data 0
-trace   FIFO read side, prefetch buffer,      the core side starts a new epoch, holds its
-        output register; trace_valid is 0     write pointer at zero and writes no words;
+trace   FIFO read side, prefetch buffer,      the core side starts a new epoch, clears the
+        output register; trace_valid is 0     coder's count of skipped slots not yet
+                                              announced (3.6), holds its write pointer at
+                                              zero and writes no words;
                                               header records wait in the packer, words
                                               closed meanwhile hold latency records only and
                                               are counted as lost; the words discarded from
@@ -702,6 +750,15 @@ APB     the bridge, both halves               core registers keep their values; 
                                               there, else it is not performed; apb_pready is
                                               0 until the bridge leaves reset
 ======  ====================================  ==============================================
+
+A trace or core reset that meets a pending count of skipped slots clears it,
+and those slots are announced nowhere. A trace reset is a loss (3.6), and the
+slots skipped from the cycle after its loss on, while the trace side stays in
+reset or after the release, are counted and announced in the new epoch. A core reset clears the count together with SKIPPED_SLOTS. A second
+trace or core reset that comes after a slot is skipped in the new epoch and
+before its loss marker is written clears the count as well. The one marker
+then written stands for every loss since the last written word, and the skip
+counts after it count only the slots skipped after the last of them.
 
 The slot presented in the first core cycle after core_rst_n rises reaches the
 filter's first stage on its first cycle out of reset and is processed. The
@@ -747,5 +804,18 @@ both taps beyond the grant                   priority alternates between the tap
 latency and coder records waiting            one of each is placed, the latency record
                                              first (3.7)
 skipped slots that no header follows         a skip record after IDLE_CYCLES (3.9)
+skipped slots pending at a trace reset       the loss clears the count; the slots stay
+                                             counted in SKIPPED_SLOTS and are announced
+                                             nowhere (3.6)
+slots skipped from the cycle after the loss  counted in the new epoch and announced by its
+on, while the trace side stays in reset      header or skip records after the release (3.6)
+slot skipped after trace_rst_n falls, up to  belongs to the old epoch and is announced
+and including the cycle of the loss          nowhere; a slot skipped in the next cycle is
+                                             announced in the new epoch (3.6)
+trace or core reset between a skip and the   the reset clears the count as well; the marker
+marker                                       stands for every loss since the last written
+                                             word, and the skip counts after it begin in
+                                             the cycle after the last loss; a core reset
+                                             also clears SKIPPED_SLOTS (5)
 reset of one domain, first cycle after       section 5
 ===========================================  ===================================================

@@ -318,8 +318,13 @@ word is never discarded. Slots and records are given up at the points below.
 point                   what is given up                      counter        mark in the trace
 ======================  ====================================  =============  ===========================
 coder input             passed slots beyond the grant         SKIPPED_SLOTS  skip count in the next
-                                                                             header record, or a skip
-                                                                             record after IDLE_CYCLES
+                                                                             header record of the
+                                                                             epoch, or a skip record
+                                                                             after IDLE_CYCLES
+coder, at a loss        the announcement of the skipped       SKIPPED_SLOTS  none, the skip counts
+                        slots whose count is pending at a                    after the loss marker
+                        trace reset                                          begin in the cycle after
+                                                                             the last loss
 packer                  header, time sync and skip records    LOST_RECORDS   loss marker, new epoch
                         of the old epoch at a trace or core
                         reset
@@ -335,8 +340,15 @@ record queues           a latency record                      RECORD_DROPS   dro
 ======================  ====================================  =============  ===========================
 
 A trace reset starts a new epoch whether or not a word was lost, because the
-decoder clears its dictionaries at the loss marker that follows it. Latency
-records carry no dictionary index and are not discarded for their epoch. A
+decoder clears its dictionaries at the loss marker that follows it. The loss
+also clears the coder's count of skipped slots not yet announced, together
+with its dictionaries, because the records that would announce the old
+epoch's slots are discarded and the first skip count of the new epoch must
+count only slots skipped in it. The slots whose count a trace reset clears
+stay counted in SKIPPED_SLOTS and are announced nowhere, and a core reset
+clears SKIPPED_SLOTS with the count (interface specification, sections 3.6
+and 5). Latency records carry no dictionary index and are not discarded for
+their epoch. A
 lost word stays counted in WORDS_WRITTEN with its records, so the words that
 reach the trace port equal WORDS_WRITTEN less LOST_WORDS (interface
 specification, section 2.4).
@@ -1146,7 +1158,10 @@ taken into this specification.
 
 The self-checking SystemVerilog testbench is written from the interface
 specification independently of the RTL. It has the twelve runs below, under
-40 s together, each selected by a plusarg.
+40 s together, each selected by a plusarg. The testbench patch of the release
+1.4 ECO extends ``+test=trace_reset`` on the patched design, and it checks in
+every run that no skip count after a loss marker counts a slot skipped
+before the loss.
 
 =====================  =========================================================================
 run                    checks
@@ -1163,7 +1178,11 @@ run                    checks
 +test=long_latency     time base preset by TIME_LOAD, latencies past 2^27 and 3 x 2^26 cycles
 +test=core_reset       core reset alone in mid-traffic, slot and APB transfer right after release
 +test=trace_reset      trace reset alone under traffic and on an idle link, decoding after the
-                       loss marker, a loss between a literal and its first index
+                       loss marker, a loss between a literal and its first index; with the
+                       release 1.4 patch also skips pending at a trace reset, slots skipped
+                       while the trace side is in reset, a skip next to the loss, a trace or
+                       core reset between a skip and the marker, and a sustained workload
+                       with twelve trace resets while slots are skipped
 +test=apb_reset        APB reset alone in mid-traffic, transfer in the first cycle after release
 +test=registers        register map, errors, rule write timing, counter reads, idle flush
 +test=dictionary       same-cycle inserts in slot order, pointer wrap, all three dictionaries
@@ -1195,13 +1214,19 @@ cells at the smallest dictionary depth (section 8). Its function is as
 specified, and the size plan is the measured one.
 
 Under sustained load the coder skips the slots that the packer cannot take
-(section 5.3). The skipped slots are counted and announced, but their headers
-do not reach the trace.
+(section 5.3). The skipped slots are counted and, unless a loss comes first,
+announced, but their headers do not reach the trace.
 
 A header record's skip field saturates at 3, so the exact number of skipped
-slots reaches the decoder only through skip records and SKIPPED_SLOTS. A
-pending skip count also survives a loss, so the first skip record after a
-loss marker can count slots skipped before it.
+slots reaches the decoder only through skip records and SKIPPED_SLOTS. A loss
+clears the coder's count of skipped slots not yet announced, and the slots
+whose count it clears are announced nowhere, not even in the loss marker's
+fields. The decoder learns of them only as the difference between
+SKIPPED_SLOTS and the skip counts in the trace, without knowing at which loss
+they were skipped (interface specification, section 2.4). Release 1.3 kept
+the count through a loss, so that the first skip count after a loss marker
+could include slots skipped before it. Release 1.4 resolves this by an ECO on
+the release 1.3 block.
 
 The header records inside FIFO words discarded at a trace reset are counted
 as written, because the core side does not know which words they were. The

@@ -26,7 +26,7 @@ ir-layers: $(IR_VENV)/bin/python
 	@test -f $(IR_POWER) || { echo "ir-layers: no power report $(IR_POWER)"; exit 1; }
 	@mkdir -p $(IR_WORK)
 	@IR_DB=$(abspath $(IR_DB)) IR_POWER=$(abspath $(IR_POWER)) IR_OUT=$(abspath $(IR_WORK)) \
-	  IR_SOURCES="$$($(call ir_sources,signoff/navelwort_trc.toml))" \
+	  IR_SOURCES="$$($(call ir_sources,signoff/navelwort_trc.block.toml))" \
 	  openroad -no_init -no_splash -threads 4 -exit scripts/ir_network.tcl > $(IR_WORK)/network.log 2>&1 \
 	  || { tail -n 20 $(IR_WORK)/network.log; exit 1; }
 	@$(IR_VENV)/bin/python scripts/ir_layers.py $(IR_WORK) --run '$(IR_RUN)'

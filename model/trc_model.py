@@ -227,13 +227,16 @@ class Admission:
 
     The tap served first alternates after every cycle that admits a slot.
     Admitted slots are coded in slot order, and each header announces the
-    passed slots skipped since the header or skip record before it.
+    passed slots skipped since the header or skip record before it in its
+    epoch. A loss clears the count of the slots not yet announced, so the
+    first record of the new epoch counts only the slots skipped in it.
     """
 
     def __init__(self):
         self.transmit_first = False
         self.pending        = 0
         self.skipped        = 0
+        self.cleared        = 0
 
     def cycle(self, passed, grant, sync):
         """Skip field of each admitted position, for the passed positions."""
@@ -261,6 +264,16 @@ class Admission:
         count, self.pending = self.pending, 0
         return count
 
+    def restart(self):
+        """A loss: the pending slots stay counted in skipped and are never
+        announced; cleared counts them, which no register does."""
+        self.cleared += self.pending
+        self.pending  = 0
+
+    def reset(self):
+        """A core reset clears the priority, the pending count and the counts."""
+        self.__init__()
+
 
 def placement(latency_waiting, coder_waiting):
     """Kinds of the records that the packer places in one cycle, in order."""
@@ -276,14 +289,30 @@ def placement(latency_waiting, coder_waiting):
 # ----------------------------------------------------------------------
 
 class Packer:
-    """Fills words; a lost word restarts the coder and marks the next word."""
+    """Fills words; a loss starts a new epoch and marks the next word.
 
-    def __init__(self, coder, lost_words=(), idle_cycles=IDLE_CYCLES):
-        self.coder        = coder
-        self.lost_words   = set(lost_words)
-        self.idle_cycles  = idle_cycles
-        self.words        = []
-        self.attempts     = 0
+    A loss is a word that the FIFO loses (lost_words numbers the words
+    closed outside a trace reset) or the rise of a trace reset. Either one
+    restarts the coder, clears the admission's pending skip count and marks
+    the next word that is written. While the trace side is in reset the
+    caller holds the coder records back, and every word closed holds latency
+    records only and is lost.
+    """
+
+    def __init__(self, coder, lost_words=(), idle_cycles=IDLE_CYCLES, admission=None):
+        self.coder       = coder
+        self.admission   = admission
+        self.lost_words  = set(lost_words)
+        self.idle_cycles = idle_cycles
+        self.words       = []
+        self.attempts    = 0
+        self.in_reset    = False
+        self.reset()
+
+    def reset(self):
+        """Core reset: the partly filled word and the counts are cleared, and
+        the next word written begins with a marker of 0 words and 0 records."""
+        self.written      = 0
         self.current      = []
         self.records      = 0
         self.headers      = 0
@@ -294,23 +323,64 @@ class Packer:
         self.words_lost   = 0
         self.records_lost = 0
         self.lost_total   = [0, 0]
+        self.drained      = len(self.words)
+
+    def new_epoch(self):
+        """A loss: the coder clears its dictionaries and time base, and the
+        admission its count of the skipped slots not yet announced."""
+        self.coder.restart()
+        if self.admission is not None:
+            self.admission.restart()
+        self.marker_due = True
+
+    def trace_reset(self, fifo_words=0):
+        """The trace side enters reset: the partly filled word is discarded
+        with its records, the last fifo_words words written are discarded
+        from the FIFO, and a new epoch starts. A marker among the discarded
+        words passes its counts on to the next marker."""
+        if fifo_words > len(self.words) - self.drained:
+            raise ValueError('the FIFO holds only the words written since the last reset')
+        for word in self.words[len(self.words) - fifo_words:]:
+            if word >> 29 & 7 == KIND_LOSS:
+                self.words_lost   += word & 0xFFFF
+                self.records_lost += word >> 32 & 0xFFFFFFFF
+        del self.words[len(self.words) - fifo_words:]
+        self.words_lost    += fifo_words
+        self.lost_total[0] += fifo_words
+        self.drained        = len(self.words)
+
+        self.records_lost  += self.records
+        self.lost_total[1] += self.records
+        self.current, self.records, self.headers, self.marked = [], 0, 0, False
+        self.new_epoch()
+        self.in_reset = True
+
+    def trace_release(self):
+        self.in_reset = False
 
     def close(self):
-        """Write the current word; True when the FIFO lost it."""
+        """Write the current word; True when the FIFO lost it, a loss."""
         if not self.current:
             return False
         dwords = self.current + [0] * (WORD_DWORDS - len(self.current))
         marked = self.marked
         self.header_count += self.headers
         self.current, self.records, self.headers, self.marked = [], 0, 0, False
-        self.attempts += 1
+        self.written += 1
 
-        # A lost word stays counted as written, with its records
-        if self.attempts - 1 in self.lost_words:
+        # A word closed in reset is lost, and the next word is marked again
+        if self.in_reset:
             self.words_lost    += 1
             self.lost_total[0] += 1
             self.marker_due     = True
-            self.coder.restart()
+            return False
+
+        # A lost word stays counted as written, with its records
+        self.attempts += 1
+        if self.attempts - 1 in self.lost_words:
+            self.words_lost    += 1
+            self.lost_total[0] += 1
+            self.new_epoch()
             return True
 
         if marked:
@@ -351,34 +421,85 @@ class Packer:
 
 
 def encode(cycles, depth=DICT_DEPTH, lost_words=(), tracker=None, idle_cycles=IDLE_CYCLES,
-           grants=None, counts=None):
+           grants=None, counts=None, trace_resets=None, core_resets=()):
     """Trace words of a sequence of cycles, each a list of (slot, passed).
 
     Records of one cycle are ordered time sync and headers in slot order,
     then outbound and inbound latency records. A word lost at the FIFO
-    discards the header and time sync records of the rest of its cycle,
-    since the coder handled them in the old epoch. With grants, one grant
-    per cycle, passed slots beyond the grant are skipped and announced, and
-    a skip record follows IDLE_CYCLES after the last passed slot. counts,
-    a dictionary, receives the packer's word and record counts.
+    discards the coder records of the rest of its cycle, since the coder
+    handled them in the old epoch. With grants, one grant per cycle, passed
+    slots beyond the grant are skipped and announced, and a skip record
+    follows IDLE_CYCLES after the last passed slot.
+
+    trace_resets maps a cycle number to a number of cycles, or to a pair of
+    a number of cycles and a number of FIFO words: the trace side is seen
+    in reset from that cycle, the cycle of the loss, whose slots belong to
+    the old epoch, until the given number of cycles later. Its coder
+    records and those still in the packer are discarded, and so are the
+    given number of words written last, which wait in the FIFO. The count
+    of skipped slots not yet announced is cleared. Coder records of the
+    cycles in reset wait and are placed at the release. A core reset at a
+    cycle number clears the coder, the admission, the packer's word and
+    every count before that cycle's slots. The FIFO is otherwise taken as
+    drained at each reset, so its words are lost only where lost_words or
+    trace_resets says. A cycle with a reset must hold a slot, for its time.
+
+    counts, a dictionary, receives the counts since the last core reset:
+    the packer's word and record counts, SKIPPED_SLOTS, and the skipped
+    slots whose count a loss cleared, which no register holds.
     """
-    coder     = Coder(depth)
-    packer    = Packer(coder, lost_words, idle_cycles)
-    admission = Admission()
-    last_pass = None
+    coder        = Coder(depth)
+    admission    = Admission()
+    packer       = Packer(coder, lost_words, idle_cycles, admission)
+    trace_resets = dict(trace_resets or {})
+    core_resets  = set(core_resets)
+    last_pass    = None
+    release      = None
+    held         = []
+
+    def place(records, time):
+        """Place coder records in order; those behind a loss are discarded."""
+        if packer.in_reset:
+            held.extend(records)
+            return
+        for number, dwords in enumerate(records):
+            if not packer.add(dwords, time):
+                for _ in records[number + 1:]:
+                    packer.discard()
+                return
 
     def skip_record(time):
+        # The idle close comes first, since a loss there clears the count
+        packer.idle(time)
         count = admission.skip_record()
         if count is not None:
-            packer.idle(time)
-            packer.add(skip_dwords(count), time)
+            place([skip_dwords(count)], time)
 
     for number, entries in enumerate(cycles):
+        if number in core_resets:
+            coder.restart()
+            admission.reset()
+            packer.reset()
+            held.clear()
+            last_pass = None
+            if tracker is not None:
+                tracker.reset()
         entries = sorted(entries, key=lambda entry: entry[0].position)
         if not entries:
+            if number in trace_resets or number in core_resets:
+                raise ValueError('cycle %d has a reset but no slot' % number)
             continue
         time = entries[0][0].time
+        if release is not None and number >= release:
+            packer.trace_release()
+            release, waiting = None, held[:]
+            held.clear()
+            place(waiting, time)
+        if number in trace_resets and packer.in_reset:
+            raise ValueError('cycle %d starts a trace reset during one' % number)
+
         passed = [slot for slot, passed in entries if passed and not slot.error]
+
         if last_pass is not None and time - last_pass > max(idle_cycles, 1):
             skip_record(last_pass + max(idle_cycles, 1))
         packer.idle(time)
@@ -390,27 +511,40 @@ def encode(cycles, depth=DICT_DEPTH, lost_words=(), tracker=None, idle_cycles=ID
         else:
             fields = admission.cycle({slot.position for slot in passed}, grants[number],
                                      coder.sync_needed(time))
-        old_epoch = False
+        records = []
         for slot in passed:
-            if slot.position not in fields:
-                continue
-            if old_epoch:
-                packer.discard()
-                continue
-            for dwords in coder.code(slot, fields[slot.position]):
-                if not packer.add(dwords, time):
-                    old_epoch = True
-                    break
+            if slot.position in fields:
+                records += coder.code(slot, fields[slot.position])
+        loss = number in trace_resets
+        if not loss:
+            place(records, time)
         if tracker is not None:
             for record in sorted(tracker.cycle(entries), key=lambda record: record.table):
                 packer.add(latency_dwords(record), time, epoch_bound=False)
+
+        # The slots of the cycle of the loss were coded, or skipped, in the
+        # old epoch
+        if loss:
+            for _ in records + held:
+                packer.discard()
+            held.clear()
+            length, fifo_words = (trace_resets[number] if isinstance(trace_resets[number], tuple)
+                                  else (trace_resets[number], 0))
+            packer.trace_reset(fifo_words)
+            release = number + max(length, 1)
+
+    if packer.in_reset:
+        packer.trace_release()
+        waiting = held[:]
+        held.clear()
+        place(waiting, packer.last_time or 0)
     if last_pass is not None:
         skip_record(last_pass + max(idle_cycles, 1))
     packer.close()
     if counts is not None:
-        counts.update(words_written=packer.attempts, lost_words=packer.lost_total[0],
+        counts.update(words_written=packer.written, lost_words=packer.lost_total[0],
                       header_records=packer.header_count, lost_records=packer.lost_total[1],
-                      skipped_slots=admission.skipped)
+                      skipped_slots=admission.skipped, skips_cleared=admission.cleared)
     return packer.words
 
 
@@ -571,6 +705,66 @@ def decode(words, depth=DICT_DEPTH):
     return records
 
 
+@dataclass
+class EpochSkips:
+    """The skip counts read after one loss marker, up to the next.
+
+    A loss clears the coder's count of the skipped slots not yet announced,
+    so these count only passed slots skipped after the last loss that the
+    marker stands for, each once. count adds the skip records' counts and
+    the header records' skip fields. A field of 3 means three or more, and
+    count is then a lower bound (exact is False). marker is None for the
+    records before the first marker.
+    """
+    marker: Optional[Loss]
+    count:  int  = 0
+    exact:  bool = True
+
+
+def epoch_skips(records):
+    """The skip counts of decoded records, one EpochSkips for each marker."""
+    epochs = []
+    for record in records:
+        if isinstance(record, Loss) or not epochs:
+            epochs.append(EpochSkips(record if isinstance(record, Loss) else None))
+        if isinstance(record, Skip):
+            epochs[-1].count += record.count
+        elif isinstance(record, Header):
+            epochs[-1].count += record.skipped
+            epochs[-1].exact = epochs[-1].exact and record.skipped < 3
+    return epochs
+
+
+def check_skipped_slots(records, skipped_slots, loss_pending=False):
+    """SKIPPED_SLOTS against the skip counts of a trace read from the word
+    after a core reset on, with the block quiet (interface, sections 2.4
+    and 3.6).
+
+    The skip counts never exceed SKIPPED_SLOTS. They equal it while the
+    trace and STATUS show no loss: the trace holds one marker, it reads 0
+    words and 0 records, and STATUS shows no loss pending. A loss before the
+    core reset's marker reaches the trace port shows in that marker's
+    counts. After a loss SKIPPED_SLOTS can be larger by the slots whose
+    count the loss cleared or whose records it discarded, which no record
+    announces. The block skips a slot only while coder records are in
+    flight, and grants that break this, which the model allows, can defeat
+    the check. Returns SKIPPED_SLOTS less the skip counts.
+    """
+    epochs = epoch_skips(records)
+    announced = sum(epoch.count for epoch in epochs)
+    if announced > skipped_slots:
+        raise DecodeError('the skip counts add up to %d, over SKIPPED_SLOTS %d'
+                          % (announced, skipped_slots))
+    markers = [epoch.marker for epoch in epochs if epoch.marker is not None]
+    loss = (len(markers) > 1 or loss_pending
+            or any(marker.words or marker.records for marker in markers))
+    exact = all(epoch.exact for epoch in epochs)
+    if not loss and exact and announced != skipped_slots:
+        raise DecodeError('without a loss the skip counts add up to %d, not SKIPPED_SLOTS %d'
+                          % (announced, skipped_slots))
+    return skipped_slots - announced
+
+
 # ----------------------------------------------------------------------
 # Tag tracker, one operation at a time in arrival order
 # ----------------------------------------------------------------------
@@ -632,6 +826,10 @@ class Tracker:
     def __init__(self):
         self.tables   = {OUTBOUND: {}, INBOUND: {}}
         self.counters = Counters()
+
+    def reset(self):
+        """A core reset clears the tables and the counters."""
+        self.__init__()
 
     def entry(self, table, index):
         return self.tables[table].setdefault(index, Entry())
