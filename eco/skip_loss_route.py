@@ -40,6 +40,13 @@ with open(os.path.join(results, 'skip_loss_rerouted.txt')) as listing:
 if not rerouted:
     sys.exit('skip-loss route: no nets to route')
 
+# Held nets that blocked an earlier attempt are routed with the changed ones
+neighbour_file = os.path.join(results, 'skip_loss_neighbours.txt')
+neighbours = []
+if os.path.exists(neighbour_file):
+    with open(neighbour_file) as listing:
+        neighbours = [line.strip() for line in listing if line.strip()]
+
 # ----------------------------------------------------------------------
 # Window
 # ----------------------------------------------------------------------
@@ -81,7 +88,7 @@ for inst in block.getInsts():
 # Held nets
 # ----------------------------------------------------------------------
 
-changed = set(rerouted)
+changed = set(rerouted) | set(neighbours)
 held = 0
 shapes_held = 0
 for net in list(block.getNets()):
@@ -92,6 +99,8 @@ for net in list(block.getNets()):
                     odb.dbSBox_destroy(sbox)
         continue
     if net.getName() in changed:
+        if net.getWire() is not None:
+            odb.dbWire_destroy(net.getWire())
         continue
     shapes = []
     wire = net.getWire()
@@ -151,28 +160,24 @@ design.evalTclString(f'set_thread_count {os.environ.get("NUM_CORES", "4")}')
 design.evalTclString(f'source {os.environ["FASTROUTE_TCL"]}')
 
 
-def route(round_number):
-    report = os.path.join(reports, f'skip_loss_route_{round_number}_drc.rpt')
-    design.evalTclString('global_route -congestion_report_file %s' % os.path.join(
-        reports, f'skip_loss_route_{round_number}_congestion.rpt'))
-    design.evalTclString(' '.join([
-        'detailed_route', '-output_drc', report,
-        '-droute_end_iter', os.environ.get('SKIP_ROUTE_PASSES', '16'),
-        '-or_seed 1 -or_k 1 -verbose 1']))
-    return int(design.evalTclString('detailed_route_num_drvs')), report
-
+report = os.path.join(reports, 'skip_loss_route_drc.rpt')
+design.evalTclString('global_route -congestion_report_file %s' % os.path.join(reports, 'skip_loss_congestion.rpt'))
+design.evalTclString(' '.join([
+    'detailed_route', '-output_drc', report,
+    '-droute_end_iter', os.environ.get('SKIP_ROUTE_PASSES', '8'),
+    '-or_seed 1 -or_k 1 -verbose 1']))
+violations = int(design.evalTclString('detailed_route_num_drvs'))
+routed_names = rerouted + neighbours
+print(f'skip-loss route: {len(routed_names)} nets routed, {len(neighbours)} of them held nets, '
+      f'{violations} violations')
 
 # A new cell can sit under a held wire that covers every access to its
 # pins, and the router then leaves a short that it cannot mend. The held
-# signal nets at such violations are routed again in the next round, if
-# all their pins lie in the window. A clock net is never routed again.
-neighbours = []
-routed_names = list(rerouted)
-for round_number in range(1, int(os.environ.get('SKIP_ROUTE_ROUNDS', '3')) + 1):
-    violations, report = route(round_number)
-    print(f'skip-loss route: round {round_number}, {len(routed_names)} nets, {violations} violations')
-    if violations == 0:
-        break
+# signal nets at such violations are routed in the next attempt, if all
+# their pins lie in the window, and the stage runs this script again. A
+# clock net is routed again only at a leaf of the tree, where it has the
+# default rule, and the clock report then shows what its new wire gives.
+if violations:
     blocking = set()
     with open(report) as markers:
         for line in markers:
@@ -181,22 +186,22 @@ for round_number in range(1, int(os.environ.get('SKIP_ROUTE_ROUNDS', '3')) + 1):
     added_now = []
     for name in sorted(blocking - set(routed_names)):
         net = block.findNet(name)
-        if net is None or net.getSigType() != 'SIGNAL' or not net.isSpecial():
+        if net is None or not net.isSpecial() or net.getSigType() not in ('SIGNAL', 'CLOCK'):
+            continue
+        if net.getSigType() == 'CLOCK' and ('leaf' not in name or net.getNonDefaultRule() is not None):
+            print(f'skip-loss route: clock net {name} blocks the route')
             continue
         if len(net.getITerms()) + len(net.getBTerms()) != pins_before.get(name):
             print(f'skip-loss route: net {name} blocks the route and has pins outside the window')
             continue
-        net.destroySWires()
-        net.clearSpecial()
         added_now.append(name)
-    if not added_now:
-        break
-    neighbours += added_now
-    routed_names += added_now
-    print(f'skip-loss route: {len(added_now)} held nets at violations routed again: {" ".join(added_now)}')
-
-with open(os.path.join(results, 'skip_loss_neighbours.txt'), 'w') as listing:
-    listing.write(''.join(name + '\n' for name in neighbours))
+    if added_now:
+        with open(neighbour_file, 'w') as listing:
+            listing.write(''.join(name + '\n' for name in neighbours + added_now))
+        print(f'skip-loss route: {len(added_now)} held nets at violations for the next attempt: '
+              f'{" ".join(added_now)}')
+        sys.exit(3)
+    sys.exit(f'skip-loss route: {violations} violations remain and no held signal net can give way')
 
 # ----------------------------------------------------------------------
 # Wires of the routed nets
@@ -256,5 +261,3 @@ with open(os.path.join(results, 'skip_loss_wires.json'), 'w') as output:
     json.dump({'violations': violations, 'nets': dump, 'neighbours': neighbours,
                'block_vias': sorted(vias)}, output)
 print(f'skip-loss route: {len(dump)} wires written')
-if violations:
-    sys.exit(f'skip-loss route: {violations} violations remain')

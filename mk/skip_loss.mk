@@ -17,7 +17,7 @@ SKIP_PATCHES := eco/skip_loss_rtl.patch eco/skip_loss_tb.patch
 # The base block is release 1.3's, as the flow builds it
 SKIP_BASE    ?= $(FLOW_RESULTS)
 
-.PHONY: skip-loss-src skip-loss-synth skip-loss-eco skip-loss-route skip-loss
+.PHONY: skip-loss-src skip-loss-synth skip-loss-eco skip-loss-route skip-loss-neighbours skip-loss
 
 skip-loss-src:   $(SKIP_SRC)/done
 skip-loss-synth: $(SKIP_SYNTH)/results/1_synth.v
@@ -35,7 +35,9 @@ $(SKIP_KEYS)/synth.key: KEY_FILES = $(wildcard rtl/*.sv) eco/skip_loss_rtl.patch
                                     flow/synth.tcl flow/synth_map.tcl
 $(SKIP_KEYS)/eco.key:   KEY_FILES = eco/skip_loss_cone.py eco/skip_loss.tcl eco/skip_loss_route.py \
                                     eco/skip_loss_splice.py
+$(SKIP_KEYS)/route.key: KEY_FILES = eco/skip_loss_neighbours.txt
 $(SKIP_KEYS)/eco.key:   $(SKIP_KEYS)/synth.key
+$(SKIP_KEYS)/route.key: $(SKIP_KEYS)/eco.key
 $(SKIP_KEYS)/eco.key:   private KEY_EXTRA = SKIP_BASE=$(SKIP_BASE) $(SKIP_REGISTERS)
 
 $(SKIP_KEYS)/%.key: FORCE
@@ -72,7 +74,7 @@ SKIP_ORFS = $(ORFS) DESIGN_JSON=$(CURDIR)/eco/design.json \
 # A change of the testbench patch alone leaves the netlist as it is
 $(SKIP_SYNTH)/results/1_synth.v: $(SKIP_KEYS)/synth.key | $(SKIP_SRC)/done
 	@mkdir -p $(SKIP_SYNTH)
-	$(SKIP_ORFS) do-yosys
+	$(call SKIP_TIME,synth) $(SKIP_ORFS) do-yosys
 
 # ----------------------------------------------------------------------
 # Change on the routed block
@@ -84,6 +86,9 @@ $(SKIP_SYNTH)/results/1_synth.v: $(SKIP_KEYS)/synth.key | $(SKIP_SRC)/done
 SKIP_REGISTERS := u_dict.skips_since* u_dict.skips_pending_reg u_dict.encode_skip_reg
 SKIP_LEFS      := $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef \
                   $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_*.lef
+
+# Wall time and peak resident memory of each step go to stage_times.txt
+SKIP_TIME = /usr/bin/time -a -o $(SKIP_WORK)/stage_times.txt -f "$(1) %e s %M KB"
 
 SKIP_RUN = $(ORFS) WORK_HOME=$(SKIP_WORK) RESULTS_DIR=$(SKIP_RESULTS) LOG_DIR=$(SKIP_WORK)/logs \
   REPORTS_DIR=$(SKIP_WORK)/reports OBJECTS_DIR=$(SKIP_WORK)/objects NUM_CORES=8 \
@@ -97,23 +102,45 @@ SKIP_BASE_BUILT ?=
 SKIP_BASE_RULE  := $(if $(SKIP_BASE_BUILT),,$(filter $(FLOW_RESULTS)/6_final.gds,$(SKIP_BASE)/6_final.gds))
 
 $(SKIP_WORK)/cone.json: $(SKIP_KEYS)/eco.key $(SKIP_SYNTH)/results/1_synth.v $(SKIP_BASE_RULE)
-	python3 eco/skip_loss_cone.py --old $(SKIP_BASE)/1_synth.v --new $(SKIP_SYNTH)/results/1_synth.v \
+	$(call SKIP_TIME,cone) python3 eco/skip_loss_cone.py --old $(SKIP_BASE)/1_synth.v --new $(SKIP_SYNTH)/results/1_synth.v \
 	  --routed $(SKIP_BASE)/6_final.v --lef $(SKIP_LEFS) --registers $(SKIP_REGISTERS) --out $@
 
 $(SKIP_RESULTS)/skip_loss_placed.odb: $(SKIP_WORK)/cone.json
 	@mkdir -p $(SKIP_RESULTS)
-	$(SKIP_RUN) run RUN_SCRIPT=$(CURDIR)/eco/skip_loss.tcl RUN_LOG_NAME_STEM=skip_loss
+	$(call SKIP_TIME,change) $(SKIP_RUN) run RUN_SCRIPT=$(CURDIR)/eco/skip_loss.tcl RUN_LOG_NAME_STEM=skip_loss
 
-$(SKIP_RESULTS)/skip_loss_wires.json: $(SKIP_RESULTS)/skip_loss_placed.odb
-	$(SKIP_RUN) run RUN_SCRIPT=$(CURDIR)/eco/skip_loss_route.py RUN_LOG_NAME_STEM=skip_loss_route
+# An attempt that ends on held nets blocking new pins lists them, and the
+# next attempt routes them too. The list starts from the committed one,
+# which make skip-loss-neighbours writes from the last route, so that a
+# rebuild of the same placement routes in one attempt.
+SKIP_ROUTE_ATTEMPTS := 4
+
+$(SKIP_RESULTS)/skip_loss_wires.json: $(SKIP_KEYS)/route.key $(SKIP_RESULTS)/skip_loss_placed.odb
+	@rm -f $@
+	@grep -v '^#' eco/skip_loss_neighbours.txt > $(SKIP_RESULTS)/skip_loss_neighbours.txt
+	@for attempt in $$(seq $(SKIP_ROUTE_ATTEMPTS)); do \
+	  before=$$(cat $(SKIP_RESULTS)/skip_loss_neighbours.txt 2>/dev/null | wc -l); \
+	  $(call SKIP_TIME,route_$$attempt) $(SKIP_RUN) run RUN_SCRIPT=$(CURDIR)/eco/skip_loss_route.py \
+	    RUN_LOG_NAME_STEM=skip_loss_route_$$attempt > /dev/null 2>&1 && break; \
+	  after=$$(cat $(SKIP_RESULTS)/skip_loss_neighbours.txt 2>/dev/null | wc -l); \
+	  grep '^skip-loss route' $(SKIP_WORK)/logs/skip_loss_route_$$attempt.log; \
+	  if [ $$after -le $$before ]; then exit 1; fi; \
+	done
+	@grep '^skip-loss route' $(SKIP_WORK)/logs/skip_loss_route_*.log | tail -n 3
+	@test -s $@
 
 $(SKIP_RESULTS)/6_1_fill.odb: $(SKIP_RESULTS)/skip_loss_wires.json
-	$(SKIP_RUN) SKIP_BASE_SDC=$(SKIP_BASE)/6_final.sdc run RUN_SCRIPT=$(CURDIR)/eco/skip_loss_splice.py \
+	$(call SKIP_TIME,splice) $(SKIP_RUN) SKIP_BASE_SDC=$(SKIP_BASE)/6_final.sdc run RUN_SCRIPT=$(CURDIR)/eco/skip_loss_splice.py \
 	  RUN_LOG_NAME_STEM=skip_loss_splice
 
 # The flow's own finishing: extraction, reports, netlist and GDS
 $(SKIP_RESULTS)/6_final.gds: $(SKIP_RESULTS)/6_1_fill.odb
-	$(SKIP_RUN) do-6_report do-gds
+	$(call SKIP_TIME,finish) $(SKIP_RUN) do-6_report do-gds
+
+skip-loss-neighbours: $(SKIP_RESULTS)/skip_loss_wires.json
+	{ echo '# Held nets routed with the changed ones, because they cover pins of the'; \
+	  echo '# new cells. Generated by eco/skip_loss_route.py (make skip-loss-neighbours).'; \
+	  cat $(SKIP_RESULTS)/skip_loss_neighbours.txt; } > eco/skip_loss_neighbours.txt
 
 # ----------------------------------------------------------------------
 # Frozen table

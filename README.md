@@ -182,6 +182,10 @@ from an empty build folder, were as follows.
 
 The stages run with 8 threads and the detailed route with 6. The whole `make signoff` of run 15 took 5 h 11 min.
 
+The detailed route does not repeat exactly at 6 threads, even from the
+same global-route database. Runs 13 and 15 had 58,890 and 58,499 violations
+after the first pass, and their slacks came out within 1.1 ps of each other.
+
 Detailed routing peaked at 48.9 GB resident with 6 threads (runs 11 and 15), so on a 48 GB
 machine it must run alone, with swap space as a guard. `make handoff`
 then takes about 45 minutes on 2 threads beside the sign-off run (run 15), and 28 minutes alone (run 11).
