@@ -97,5 +97,60 @@ print(f"skip-loss splice: {len(routed['nets'])} wires encoded, "
 with open(os.path.join(results, 'skip_loss_rerouted_all.txt'), 'w') as listing:
     listing.write(''.join(name + '\n' for name in sorted(routed['nets'])))
 
+# ----------------------------------------------------------------------
+# Filler cells where cells were removed
+# ----------------------------------------------------------------------
+
+# The sites of the removed cells lie empty, and an empty site breaks the
+# row's n-well between taps, so they get filler cells, widest first
+base = odb.dbDatabase.create()
+odb.read_db(base, os.environ['SKIP_BASE_DB'])
+base_block = base.getChip().getBlock()
+with open(os.path.join(results, 'skip_loss_cells.txt')) as listing:
+    removed = [line.split()[1] for line in listing if line.startswith('removed ')]
+holes = {}
+for name in removed:
+    inst = base_block.findInst(name)
+    box = inst.getBBox()
+    holes.setdefault(box.yMin(), []).append((box.xMin(), box.xMax(), inst.getOrient()))
+
+taken = {y: [] for y in holes}
+for inst in block.getInsts():
+    box = inst.getBBox()
+    for y in holes:
+        if box.yMin() <= y < box.yMax():
+            taken[y].append((box.xMin(), box.xMax()))
+
+site_width = block.getRows()[0].getSite().getWidth()
+fillers = sorted(((database.findMaster(name).getWidth() // site_width, database.findMaster(name))
+                  for name in os.environ['FILL_CELLS'].split()), key=lambda entry: -entry[0])
+placed = 0
+for y, spans in holes.items():
+    for start, end, orient in spans:
+        free = [(start, end)]
+        for x0, x1 in taken[y]:
+            pieces = []
+            for low, high in free:
+                if x1 <= low or x0 >= high:
+                    pieces.append((low, high))
+                    continue
+                if x0 > low:
+                    pieces.append((low, x0))
+                if x1 < high:
+                    pieces.append((x1, high))
+            free = pieces
+        for low, high in free:
+            sites = (high - low) // site_width
+            while sites > 0:
+                width, master = next(entry for entry in fillers if entry[0] <= sites)
+                inst = odb.dbInst_create(block, master, 'skip_loss_FILLER_hole_%d' % placed)
+                inst.setOrient(orient)
+                inst.setLocation(low, y)
+                inst.setPlacementStatus('PLACED')
+                placed += 1
+                low += width * site_width
+                sites -= width
+print(f'skip-loss splice: {placed} filler cells in the sites of {len(removed)} removed cells')
+
 odb.write_db(database, os.path.join(results, '6_1_fill.odb'))
 shutil.copyfile(os.environ['SKIP_BASE_SDC'], os.path.join(results, '6_1_fill.sdc'))
