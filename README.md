@@ -10,27 +10,61 @@ records into 256-bit words. The words cross to the 800 MHz trace clock in a
 four-macro FIFO and leave by valid/ready. Rules and counters sit behind a
 32-bit APB. The block is implemented flat in ASAP7 (`navelwort_trc`).
 
-Release 1.3, built by run 15 (commit d27f7bf in a clean checkout with an empty build folder), signed off: its sign-off run ended `SIGNOFF PASS navelwort_trc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, with every own check passed. The release run's verdict is quoted in `runs/release_1.3.rst`.
+Release 1.4 ships the block of the ECO run 16, which clears the coder's
+pending skip count at a loss (interface specification, sections 3.6 and
+3.9). The ECO ran on release 1.3's routed block (run 15, commit d27f7bf),
+with its RTL and testbench changes as patches in `eco/`, and it has a
+sign-off configuration of its own (`signoff/navelwort_trc_skip_loss.toml`).
+Release 1.4 is not signed off. The ECO's sign-off ended `SIGNOFF FAIL
+navelwort_trc-skip_loss (not signed off): 26 passed; failed: routing, drc,
+goals`, on via corner spacings between newly routed nets and held nets,
+and the release build from an empty folder has not been run
+(`runs/run16_skip_loss_eco.rst`, `signoff/pending`).
 
-Three changes separate it from release 1.2 (run 11). The flow now includes the ECO stage, which took the worst setup path at SS from +0.2 to +31.0 ps by one threshold-voltage swap and kept every routed wire. The loop registers' wider hold uncertainty reaches only their functional inputs, which took the scan-input hold buffers from 1,941 to 882. The hand-off Liberty models are early and late models that are never optimistic against flat timing.
+![Routed block of run 16: signal metals, M8 and M9 supply straps, macro outlines](runs/run16_layout.png)
 
-![Routed block of run 15: signal metals, M8 and M9 supply straps, macro outlines](runs/run15_layout.png)
-
-The picture shows run 15's GDS: the signal metals M2 to M7, the M8 and M9
+The picture shows run 16's GDS: the signal metals M2 to M7, the M8 and M9
 supply straps and the outlines of the ten register-file macros (six
 tag-table macros along the bottom left, four FIFO macros at the right
-edge).
+edge). The ECO changed 199 cells and 329 nets near the coder, to the right
+of the tag-table macros.
 
-Run 15 is the block of this release (`runs/run15_release.rst`). It is
-one `make signoff` from an empty build folder, the ECO stage included, and
-its sign-off run passed every check, with every own check beside it.
-Release 1.2 was run 11 (`runs/release_1.2.rst`), release 1.1 was run 10
-(`runs/release_1.1.rst`), and release 1.0 was run 7, which missed setup at
-one scan lockup step (`runs/release_1.0.rst`).
+## Release 1.4
+
+The table gives the ECO's sign-off figures (run 16, the ECO scripts of
+commits 628fb64 and e734545 on run 15's database) beside release 1.3's
+(run 15). Targets that the ECO cannot move (outline, pins, scan chains,
+clock tree) are held by its frozen check and keep run 15's figures below.
+
+| target | specification | run 15, release 1.3 | run 16, ECO |
+|---|---|---|---|
+| setup at SS, TT and FF, func | met | +31.0, +75.7, +85.4 ps | +13.2, +75.9, +85.5 ps |
+| hold, func and shift, worst at FF | met | +8.6 ps | +8.6 ps |
+| core_clk insertion and skew at SS | 350 ps, 80 ps | 290.0, 74.6 ps | 289.9, 74.8 ps |
+| group offsets | within 15 ps of plan | 11.0 ps | within 11.0 ps at SS, TT and FF |
+| static IR drop | 2% per rail | 1.44% VDD, 1.80% VSS | 1.80% VSS, by layer within budget |
+| hold buffers | under 8% of cell area | 1.51% | 1.51% |
+| SLVT share | at most 28% | 8.09% | 8.13% |
+| placed standard cells | about 48,000 (a miss) | 128,741 | 128,807 |
+| DRC | no class beyond a stock block's | pass | 6 corner-spacing markers (fail) |
+| routing rules | none broken | pass | 57 Corner_Spacing, 3 EOL keep-out (fail) |
+| equivalence | with the synthesized netlist | pass | pass, against the patched netlist |
+| frozen items | ports, pins, pin order, outline, placement, clock tree | -- | pass |
+| ECO targets | cells moved 0, resized 0, added and removed 400, nets rerouted 320 | -- | 0, 0, 199, 133, 461 (fail) |
+| function checks | pass | pass | pass on the patched design (bench, coverage, mutants, gate simulation, RTL) |
+| hand-off views | models within 5 ps | pass | pass (`make handoff`, run 16) |
+
+Closed by the ECO: the skip-count weakness of release 1.3, with its
+specification, reference model, testbench cases and review (design review
+L1 and L2). Open: the corner spacings and the rerouted-net target of the
+ECO's route, the 29 held nets that the route had to move, and the release
+build (`signoff/pending`). Release 1.3's own items below stay as they
+were.
 
 ## Targets and results
 
-Every figure below comes from run 15, one `make signoff
+This section gives release 1.3's block, which the ECO starts from. Every
+figure below comes from run 15, one `make signoff
 SIGNOFF_FLAGS=--record HOLD_RUN="run 15"` of commit d27f7bf in a fresh
 clone whose build folder started empty, unless its row names another
 source. The run record is `runs/run15_release.rst`, and
@@ -68,6 +102,7 @@ source. The run record is `runs/run15_release.rst`, and
 
 ## Status
 
+Release 1.3's status, from run 15 (the ECO's is in the Release 1.4 section).
 Closed by run 15: setup and hold in both modes at every corner, slew,
 capacitance and fanout, clock slew, skew and the four clock groups'
 offsets, static IR drop, the hold-buffer budget, DRC, LVS and every
@@ -165,9 +200,16 @@ a scratch folder; nothing there is committed.
 
 ## Rebuilding
 
-`make signoff` builds the block from an empty `build/` to GDS and runs the
-sign-off and the own checks. The stage times of run 15, which started
-from an empty build folder, were as follows.
+`make signoff` builds release 1.3's block from an empty `build/` to GDS,
+then runs its sign-off and own checks beside the release 1.4 ECO
+(`make skip-loss`), and ends with the ECO's sign-off and own checks
+(`make skip-loss-signoff`). The release build of 1.4 has not been run, so
+the whole command's time is not measured. The ECO's steps of run 16 took
+4 min 30 s of synthesis, 5 min of netlist change and placement, 8 to 12
+min a route attempt (one with the committed list of held nets), and 7 min
+of splice and finishing, and its sign-off with the own checks 38 min. The
+stage times of run 15, which built release 1.3's block from an empty build
+folder, were as follows.
 
 | stage | wall time |
 |---|---|
@@ -207,7 +249,9 @@ check. Other targets:
 | `make model` | the Murphi models of the tag tracker (about 5 minutes, outside CI) |
 | `make model-test` | the reference model's own tests |
 | `make synth` ... `make final` | the flow by stage (`floorplan`, `place`, `cts`, `grt`, `route`), a database saved per stage, to `6_final.gds` |
-| `make signoff` | the block to GDS, the own checks below, then `signoff run` with every check |
+| `make signoff` | release 1.3's block to GDS, its own checks and `signoff run`, then the ECO and its sign-off and own checks |
+| `make skip-loss` | the release 1.4 ECO on the block: patched copy, synthesis, netlist change, held-wire route, finishing |
+| `make skip-loss-signoff` | the ECO's sign-off run with its own checks (clock report, hold budget, cells, scan, four-state, wires, IR by layer) |
 | `make xcheck` | four-state simulation in Icarus: no control output unknown after reset |
 | `make scan-sim` | shift simulation through all 16 chains of the latest stitched database |
 | `make check-floorplan` | the placed design against the floorplan and scan targets |
