@@ -16,6 +16,14 @@ The die is a 2:1 rectangle with the long side north, 287.28 by 143.64 um
 block uses M1 to M7 for signals and M8 and M9 for its supply straps, and the
 LEF view carries the obstructions.
 
+Release 1.4 delivers the block of the ECO that clears the pending skip
+count at a loss (run 16), built on release 1.3's block (run 15). The ECO
+keeps the ports, pins, outline, placement and clock tree of release 1.3,
+so the figures of these notes, which come from run 15 where not stated
+otherwise, hold for it within the differences that run 16's record lists.
+Release 1.4 is not signed off: its routing and rule-deck checks fail on
+via corner spacings in the ECO's window.
+
 The block's GDS holds the standard cells, the grid and the routing. The ten
 register-file macros are the platform's fakeregfile models, which have no
 layout of their own, so the GDS leaves their outlines empty and the chip
