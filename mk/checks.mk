@@ -52,7 +52,7 @@ xcheck: $(CHECK_CELLS)
 # The check must fail on RTL whose trace_valid has no reset
 xcheck-fault:
 	@mkdir -p $(XCHECK_FAULT)
-	@sed '/trace_valid <= 1.b0;/d' rtl/trc_trace_fifo.sv > $(XCHECK_FAULT)/trc_trace_fifo.sv
+	@sed '/output_valid <= 1.b0;/d' rtl/trc_trace_fifo.sv > $(XCHECK_FAULT)/trc_trace_fifo.sv
 	@! cmp -s rtl/trc_trace_fifo.sv $(XCHECK_FAULT)/trc_trace_fifo.sv || { echo "xcheck-fault: no reset of trace_valid to remove"; exit 1; }
 	@if tests/xcheck/run_xcheck.sh fault $(XCHECK_FAULT) \
 	  $(subst rtl/trc_trace_fifo.sv,$(XCHECK_FAULT)/trc_trace_fifo.sv,$(CHECK_RTL)) $(CHECK_SIM_MODELS); then \
