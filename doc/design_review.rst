@@ -12,7 +12,8 @@ floorplan, timing budgets across boundaries and corners, the clock and power
 plans, and the design's own hazards. Each finding has a case that fails. The
 plan was fixed before the RTL, and the fixed plan was reviewed again, which
 gave S1 to S6. The admission change of V1 was reviewed again, which gave A1
-to A5, and the release 1.4 change gave L1 and L2.
+to A5, and the release 1.4 change gave L1 and L2. F1 to F3 are faults found
+in the RTL against the interface specification.
 
 1 Findings
 ==========
@@ -58,7 +59,7 @@ R7   a partly filled word never        medium    the packer closes the word with
 R8   a lookup dropped at a full bank   medium    the drop sets a lost-lookup bit, and the  +test=queue_drop
      queue gives a false byte error              lost entry skips the check and is freed
      and a stuck entry                           by its last completion
-R9   18 bits of request time wrap at   medium    the inbound index is hashed on the        +test=long_latency,
+R9   18 bits of request time wrap at   medium    the inbound index is hashed on the        make tracker-wrap,
      262 us                                      requester, which leaves 27 bits of time   make model-test
 R10  one offset cannot lie within 15   medium    each group's plan gives its offset per    make clock-report, runs 7
      ps of a single planned value at             corner, and hold-driven offsets are       and 8 (every group within
@@ -86,7 +87,7 @@ S3   an inbound collision has no       medium    the newest allocation replaces 
                                                  counts a collision, and an unmatched
                                                  completion gives an unexpected record,
                                                  not a byte error
-S4   27 bits of inbound time wrap at   medium    a two-bit saturating wrap count per       +test=long_latency,
+S4   27 bits of inbound time wrap at   medium    a two-bit saturating wrap count per       make tracker-wrap,
      134 ms, inside the PCIe                     inbound entry keeps latency exact to      make model-test
      completion timeout ranges                   2^27 cycles (134 ms) and flags any
                                                  longer one it cannot resolve as
@@ -147,6 +148,19 @@ L2   a slot skipped in the cycle of    low       the table rows and the loss tab
      nowhere, while the case table
      said slots skipped in the trace
      reset are announced
+F1   the slots of the first three      high      the timestamp counter leaves reset at 2   +test=core_reset
+     core cycles after core_rst_n                and the capture stage's two time
+     rises all carry timestamp 0                 registers take 1 and 0 in reset, so the
+                                                 first slot has timestamp 0
+F2   trace_valid stays 1 from the      medium    trace_valid is the valid flop ANDed with  +test=trace_reset
+     fall of trace_rst_n to the next             the synchronized trace reset, the word
+     trace_clk edge, and is unknown              presented then is counted as lost, and
+     at power-up before that edge                a transfer is counted one edge later
+F3   a TIME_LOAD write while           high      the tracker counts latencies on a 42-bit  +test=long_latency
+     requests are outstanding moves              cycle counter of its own, cleared by the
+     their latencies by the load's               core reset and never loaded
+     step and can advance the inbound
+     wrap counts
 ===  ================================  ========  ========================================  ============================
 
 2 Second review
@@ -261,7 +275,29 @@ are announced after the release, but a slot skipped up to and including the
 cycle of the loss belongs to the old epoch and is announced nowhere. The
 rows now say that the counts begin in the cycle after the loss.
 
-5 Open rows
+5 RTL faults
+============
+
+F1. The timestamp counter was cleared in reset, and the capture stage's time
+registers had no reset, so the slots of the first three cycles after a core
+reset all carried timestamp 0. The counter now leaves reset at 2 and the time
+registers take 1 and 0 in reset, which gives the first slot after the release
+timestamp 0 (interface specification, section 1.1).
+
+F2. trace_valid was a flop with a synchronous reset, so it stayed 1 until the
+first trace_clk edge of a trace reset and was unknown at power-up. It is now
+the valid flop gated by the synchronized trace reset, whose assertion is
+asynchronous. The word presented at the assertion is counted as lost, and the
+accepted count takes each transfer into one flop before counting it
+(interface specification, section 5).
+
+F3. The tracker took its request times and wrap counts from the timestamp
+counter, so a TIME_LOAD write shifted the latency of every outstanding
+request by the step of the load and could advance the inbound wrap counts.
+The tracker now counts on a cycle counter of its own (interface
+specification, section 4.3).
+
+6 Open rows
 ===========
 
 The tree stage of run 4 gave the first clock report. For R5, the early

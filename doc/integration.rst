@@ -98,6 +98,15 @@ constraints with the input delay above. The clocks must run while any reset
 is asserted, and each reset must be held for at least four cycles of its own
 clock and of core_clk.
 
+A trace reset is a loss of its own, with its own loss marker, only when
+trace_rst_n was high for at least three trace_clk cycles (3.75 ns) before
+it. The release needs two trace_clk cycles through the trace-side
+synchronizer and one core_clk cycle through the core side's, and the rest
+covers the flops' windows. After a shorter release the reset can merge with
+the one before it into one loss, whose marker stands for both resets and
+whose skip counts begin after the first. After a release shorter than one
+trace_clk cycle it always merges (interface specification, section 5).
+
 A reset of one domain in mid-traffic leaves the other two running. The
 table below gives what the block does, in brief, and the interface
 specification, section 5, gives the full rules that the testbench checks.
@@ -107,13 +116,15 @@ reset alone   what the block does
 ============  ================================================================
 core_rst_n    drops the slots presented while it is low, clears the filter,
               coder, tag tracker, packer, registers and counters, and answers
-              APB accesses with PSLVERR and read data 0; the trace side
-              flushes the unread FIFO words, and the first word after the
-              release begins with a loss marker
-trace_rst_n   sets trace_valid to 0 and clears the FIFO read side, the
-              prefetch buffer and the output register; the core side writes
-              no words and counts the discarded and closed words as lost, and
-              the first word after the release begins with a loss marker
+              APB accesses with PSLVERR and read data 0; the trace side sees
+              the reset within three trace cycles, lets the words presented
+              until then leave as usual and flushes the unread FIFO words,
+              and the first word after the release begins with a loss marker
+trace_rst_n   sets trace_valid to 0 as it asserts and clears the FIFO read
+              side, the prefetch buffer and the output register, whose word
+              is not transferred; the core side writes no words and counts
+              the discarded and closed words as lost, and the first word
+              after the release begins with a loss marker
 apb_presetn   holds apb_pready at 0; the core registers keep their values,
               and an access whose request has reached the core completes there
 ============  ================================================================

@@ -56,40 +56,43 @@ its slot, and within a double word bit 31 is the first bit on the link (byte 0
 of the PCIe header is bits 31 to 24 of double word 0). The byte count is the
 TLP's payload in bytes, zero without data. The status field is the
 controller's own code, zero for a good TLP. A valid slot with a non-zero status
-is counted in ERROR_SLOTS and otherwise ignored. A slot's timestamp is the value of the 48-bit
-timestamp counter in the core cycle in which the slot is presented. The
-counter is cleared by the core reset, counts core cycles, and takes the value
-written through TIME_LOAD_HI and TIME_LOAD_LO in the cycle after the write is
-performed. The taps carry no backpressure: every valid
-slot is taken in the cycle in which it is presented.
+is counted in ERROR_SLOTS and otherwise ignored. A slot's timestamp is the
+value of the 48-bit timestamp counter in the core cycle in which the slot is
+presented. The counter counts core cycles from a core reset, and the slot
+presented in the first core cycle after core_rst_n rises has timestamp 0. It
+takes the value written through TIME_LOAD_HI and TIME_LOAD_LO in the cycle
+after the write is performed and counts on from there. Latencies are counted
+on a separate counter that a time load does not move (4.3). The taps carry no
+backpressure: every valid slot is taken in the cycle in which it is
+presented.
 
 The fields used by the block are decoded as follows (PCIe Base Specification,
 section 2.2).
 
-=============  =========================  ===================================
-field          bits                       used by
-=============  =========================  ===================================
-Fmt, Type      DW0[31:24]                 filter, coder, tracker
-Tag[9]         DW0[23]                    tracker, coder
-TC             DW0[22:20]                 attributes
-Tag[8]         DW0[19]                    tracker, coder
-Attr[2]        DW0[18]                    attributes
-TH, TD, EP     DW0[16], DW0[15], DW0[14]  attributes
-Attr[1:0]      DW0[13:12]                 attributes
-AT             DW0[11:10]                 attributes
-Length         DW0[9:0]                   coder, tracker (0 means 1024)
-Requester ID   DW1[31:16] (requests),     filter, coder, tracker
+=============  ========================================  ===================================
+field          bits                                      used by
+=============  ========================================  ===================================
+Fmt, Type      DW0[31:24]                                filter, coder, tracker
+Tag[9]         DW0[23]                                   tracker, coder
+TC             DW0[22:20]                                attributes
+Tag[8]         DW0[19]                                   tracker, coder
+Attr[2]        DW0[18]                                   attributes
+TH, TD, EP     DW0[16], DW0[15], DW0[14]                 attributes
+Attr[1:0]      DW0[13:12]                                attributes
+AT             DW0[11:10]                                attributes
+Length         DW0[9:0]                                  coder, tracker (0 means 1024)
+Requester ID   DW1[31:16] (every TLP but a completion),  filter, coder, tracker
                DW2[31:16] (completions)
-Tag[7:0]       DW1[15:8] (requests),      tracker, coder
+Tag[7:0]       DW1[15:8] (every TLP but a completion),   tracker, coder
                DW2[15:8] (completions)
-Byte enables   DW1[7:0], last BE in 7:4   tracker
-Address        DW2[31:2] (3 DW),          filter, coder, tracker
+Byte enables   DW1[7:0], last BE in 7:4                  tracker
+Address        DW2[31:2] (3 DW),                         filter, coder, tracker
                DW2, DW3[31:2] (4 DW)
-Completer ID   DW1[31:16] (completions)   coder
-Status         DW1[15:13] (completions)   tracker
-Byte Count     DW1[11:0] (completions)    tracker (0 means 4096)
-Lower Address  DW2[6:0] (completions)     tracker
-=============  =========================  ===================================
+Completer ID   DW1[31:16] (completions)                  coder
+Status         DW1[15:13] (completions)                  tracker
+Byte Count     DW1[11:0] (completions)                   tracker (0 means 4096)
+Lower Address  DW2[6:0] (completions)                    tracker
+=============  ========================================  ===================================
 
 The attribute value is the 12-bit concatenation {TC, Attr[2:0], TH, TD, EP,
 AT, 1'b0}. A TLP carries an address when it is a memory, I/O or AtomicOp
@@ -122,11 +125,13 @@ class  TLPs (Fmt, Type)              tracker
 --------------
 
 A word is transferred on each rising edge of trace_clk at which trace_valid
-and trace_ready are both 1. trace_valid and trace_data come straight from the
-output register and hold while trace_ready is 0. trace_ready may change in any
-cycle. Every word written to the trace FIFO leaves exactly once and in order,
-and one word leaves in every trace cycle in which trace_ready is 1 and a word
-is waiting.
+and trace_ready are both 1. trace_data comes straight from the output
+register. trace_valid is the output register's valid bit gated by the
+synchronized trace reset, so it falls as soon as trace_rst_n is asserted (5).
+Outside a trace reset both hold while trace_ready is 0. trace_ready may change
+in any cycle. Every word written to the trace FIFO leaves exactly once and in
+order, and one word leaves in every trace cycle in which trace_ready is 1 and
+a word is waiting.
 
 1.3 APB
 -------
@@ -159,8 +164,8 @@ address   name            type  reset          function
 0x004     CONTROL         RW    0x0000_0003    bit 0 trace enable, bit 1 tracker enable
 0x008     IDLE_CYCLES     RW    0x0000_0040    bits 15:0, idle time before a partly
                                                filled word is closed
-0x00C     STATUS          RO                   bit 0 dictionary epoch, bit 1 trace side
-                                               in reset, bit 2 loss pending
+0x00C     STATUS          RO                   epoch, trace side in reset, loss pending
+                                               (2.2)
 0x010     TIME_LOAD_LO    RW    0              low 32 bits of the time to load
 0x014     TIME_LOAD_HI    RW    0              bits 15:0, high 16 bits; a write loads
                                                the timestamp counter
@@ -199,13 +204,30 @@ from the core cycle after the write is performed. Slots of one cycle always
 see one consistent set of rule registers. A rule is changed by several writes,
 so software disables it first when the intermediate states matter.
 
-2.2 Control and time
---------------------
+2.2 Control, status and time
+----------------------------
 
 With trace enable 0 no slot passes the filter. With tracker enable 0 the
-tracker neither allocates nor looks up. TIME_HI and TIME_LO are read in that order: a
-read of TIME_HI captures the whole counter, and TIME_LO returns the captured
-low half.
+tracker neither allocates nor looks up. A change of tracker enable applies to
+the slots that reach the tracker after the write. Operations already in the
+bank queues and the pipeline complete.
+
+STATUS has the bits below. Bits 31 to 3 read 0.
+
+===  ====================  ==========================================================
+bit  name                  meaning
+===  ====================  ==========================================================
+0    epoch                 0 after the core reset, flipped by every trace-side loss
+1    trace side in reset   the core side sees the trace side in reset (3.6)
+2    loss pending          a loss marker waits for the next word written (set by the
+                           core reset and by every loss)
+===  ====================  ==========================================================
+
+Bit 2 therefore reads 1 after a core reset until the first word is written.
+
+TIME_HI and TIME_LO are read in that order: a read of TIME_HI captures the
+whole timestamp counter, and TIME_LO returns the captured low half. The
+counter counts core cycles from the origin given in section 1.1.
 
 2.3 Counters
 ------------
@@ -217,15 +239,16 @@ one are included, and later ones are not.
 ========  =================  =============================================================
 address   name               counts
 ========  =================  =============================================================
-0x200     RX_SLOTS           valid receive-tap slots
-0x204     TX_SLOTS           valid transmit-tap slots
+0x200     RX_SLOTS           valid receive-tap slots, error slots included
+0x204     TX_SLOTS           valid transmit-tap slots, error slots included
 0x208     PASSED_SLOTS       slots that passed the filter
 0x20C     HEADER_RECORDS     header records in the words counted by WORDS_WRITTEN
 0x210     LATENCY_RECORDS    latency records in the words counted by WORDS_WRITTEN
 0x214     LOST_RECORDS       records discarded by the packer before their word closed (2.4)
 0x218     WORDS_WRITTEN      words closed by the packer, including those lost (2.4)
 0x21C     LOST_WORDS         closed words that never reach the trace port (2.4)
-0x220     COMPLETIONS        completions checked by the tracker
+0x220     COMPLETIONS        completions looked up by the tracker (checked, unexpected or
+                             absorbed), not those dropped at a full bank queue
 0x224     BYTE_ERRORS        completions whose Byte Count did not match
 0x228     UNEXPECTED         completions that found no entry or a different key
 0x22C     QUEUE_DROPS        allocations and lookups dropped at a full bank queue
@@ -342,6 +365,10 @@ lit     31:12    address bits 31:12 (second address literal), bits 11:0 zero
 lit     11:0     attribute value, bits 31:12 zero
 ======  =======  ======================================================================
 
+The request forms of double words 1 and 2 apply to every TLP but a
+completion. Address[11:2] is zero for a TLP that carries no address
+(configuration requests, messages and class 15).
+
 The time delta is the slot's timestamp minus the timestamp of the header
 record before it in the trace. A time sync record precedes a header record
 when the delta would exceed 65,535, when it is the first header record after
@@ -381,9 +408,12 @@ word    bits     field
 0       25       unsuccessful: a completion status was not Successful Completion
 0       24       lost: a lookup of this entry was dropped at a full queue
 0       23       unexpected: no valid entry, or a different key
-0       22       saturated: the latency exceeds the exact range of 3 x 2^26 cycles
-0       21       latency records were dropped at a full record queue since the
-                 previous latency record
+0       22       saturated: set on an inbound wrap count of 3 (4.3), or an outbound
+                 latency above 2^32 - 1 (reported as 0xFFFF_FFFF)
+0       21       latency records were dropped at a full record queue, in the tracker
+                 or in the packer. The flag is set in the first latency record kept
+                 after the drop, in the order in which records leave the tracker,
+                 which can be older than the dropped record.
 0       20:10    zero
 0       9:0      tag
 1       31:16    requester ID
@@ -391,6 +421,12 @@ word    bits     field
 1       12:0     remaining byte count after the completion, 4096 written as 4096
 2       31:0     latency in core cycles, 2^32 - 1 when larger
 ======  =======  ==========================================================================
+
+An outbound record gives the exact latency up to 2^32 - 1 without the
+saturated flag. The latency field is 0 in every record without freed. An
+unexpected record gives as remaining count the completion's Byte Count less
+its contribution (4.3), and its unsuccessful flag follows the completion's
+status.
 
 3.5 Loss marker
 ---------------
@@ -455,9 +491,11 @@ SKIPPED_SLOTS counts them (2.4).
 
 The trace and STATUS show a loss since the core reset when the trace since
 the core reset holds a second loss marker, when its first marker reads a
-non-zero word or record count, or when STATUS shows a loss pending. A loss
-that they do not show came before any word after the core reset was begun
-and discarded nothing, and it left no skipped slot unannounced. A slot is
+non-zero word or record count, or when STATUS shows a loss pending other
+than the core reset's own marker, which waits for the first word written
+after the core reset (2.2). A loss that they do not show came before any word
+after the core reset was begun and discarded nothing, and it left no skipped
+slot unannounced. A slot is
 skipped only in a cycle in which coder records are admitted or wait in the
 coder's stages or the packer's record queue (3.7), and the loss that leaves
 it unannounced either discards these records or their words, which the
@@ -514,11 +552,12 @@ the latency traffic.
 --------------
 
 When the packer holds a partly filled word and no record has arrived for
-IDLE_CYCLES core cycles, it fills the word with padding and writes it. A
-record therefore reaches the trace port within IDLE_CYCLES + 40 core cycles
-plus 8 trace cycles of its slot, when the FIFO is empty and trace_ready is 1.
-IDLE_CYCLES of 0 writes every partly filled word in the cycle after it was
-started.
+IDLE_CYCLES core cycles, it fills the word with padding and writes it. Every
+record placed in the word starts the idle time again. A partly filled word
+therefore reaches the trace port within IDLE_CYCLES + 40 core cycles plus 8
+trace cycles of the slot of the last record placed in it, when the FIFO is
+empty and trace_ready is 1. IDLE_CYCLES of 0 writes every partly filled word
+in the cycle after it was started.
 
 3.9 Skip record
 ---------------
@@ -596,7 +635,8 @@ inbound table a two-bit wrap count.
 --------------
 
 At allocation the entry is written with the request time, the key, the
-request's lower address and the byte count that the request expects:
+request's lower address and the byte count that the request expects. The
+request time is read from the tracker's cycle counter in stage T0 (4.3):
 
 - MRd, MRdLk: 4 x Length less the disabled leading bytes of the first BE and
   the disabled trailing bytes of the last BE (PCIe Base Specification, section
@@ -634,27 +674,40 @@ The last completion clears the valid bit and writes a record with freed set
 and the latency. A mismatched completion that is not the last writes a record
 with freed clear. A completion that is neither writes no record. The latency
 is the core cycle in which the last completion is checked (stage T2) less the
-cycle in which the allocation was issued (stage T0); with empty bank queues it
-equals the difference of the two slots' timestamps plus 2.
+cycle in which the allocation was issued (stage T0). With empty bank queues it
+equals the difference of the two slots' timestamps plus 2, when no time load
+came between them.
 
-Two completions of one cycle to one entry are handled as one lookup in slot
-order: the second is checked against the remainder that the first leaves, and
-the lookup writes at most one record, whose flags are the OR of both and
-whose remaining count is the second's. If the first is the last, the second
-is unexpected. The completions of one cycle are ordered before the requests of
+The tracker counts these cycles on a 42-bit cycle counter of its own, which
+the core reset clears and which is never loaded. A TIME_LOAD write therefore
+does not change the latency of a request in flight and does not advance the
+inbound wrap counts.
+
+Two completions of one tap in one cycle with equal tag and requester ID are
+handled as one lookup in slot order: the second is checked against the
+remainder that the first leaves, and the lookup writes at most one record,
+whose flags are the OR of both and whose remaining count is the second's. Two
+completions of one cycle to one entry that differ in tag or requester ID are
+lookups of their own, in slot order, each with its own record (for example an
+inbound hash collision of two requesters, or two receive-tap completions with
+one tag and different requester IDs). The second lookup has its own T2, one
+cycle after the first, so its latency is one cycle longer than the rule above
+gives (the difference of the timestamps plus 3 when the bank queue holds
+nothing else). In both cases the second completion is unexpected if the first
+is the last. The completions of one cycle are ordered before the requests of
 that cycle, receive slots before transmit slots.
 
 In the inbound table the latency is computed from 27 bits of request time and
 the wrap count. The wrap count of every valid entry advances, saturating at 3,
-in each core cycle in which bit 26 of the time differs from its value in the
-cycle before. With the 27-bit difference L, the latency is L for a count of 0
-or 1, L + 2^27 for a count of 2 when L is below 2^26 (else L), and for a count
-of 3 the saturated flag is set and the latency field holds 3 x 2^26. The
-latency is thus exact up to 2^27 cycles (134 ms) in every case, and up to
-3 x 2^26 cycles (201 ms) when the count reads 2. From 2^27 cycles on, the count
-can read 3, and the record is then flagged as saturated, so a long latency is
-never reported short. The outbound table keeps 42 bits of request time and
-needs no wrap count.
+in each core cycle in which bit 26 of the tracker's cycle counter differs
+from its value in the cycle before. With the 27-bit difference L, the latency
+is L for a count of 0 or 1, L + 2^27 for a count of 2 when L is below 2^26
+(else L), and for a count of 3 the saturated flag is set and the latency
+field holds 3 x 2^26. The latency is thus exact up to 2^27 cycles (134 ms)
+in every case, and up to 3 x 2^26 cycles (201 ms) when the count reads 2.
+From 2^27 cycles on, the count can read 3, and the record is then flagged as
+saturated, so a long latency is never reported short. The outbound table
+keeps 42 bits of request time and needs no wrap count.
 
 4.4 Banks, queues and loss
 --------------------------
@@ -727,45 +780,76 @@ asynchronous.
 ======  ====================================  ==============================================
 reset   what it clears                        what the other domains see
 ======  ====================================  ==============================================
-core    timestamp, filter, coder, tracker     slots presented while it is asserted are
-        valid bits and queues, packer,        dropped in the filter's first stage;
-        registers, counters, FIFO write side  the trace side flushes unread FIFO words,
-                                              keeps a word already presented until it is
-                                              accepted, and the first word after the flush
+core    timestamp (restarted, 1.1), filter,   slots presented while it is asserted are
+        coder, tracker valid bits, queues     dropped in the filter's first stage;
+        and cycle counter, packer,            the trace side sees the reset within three
+        registers, counters, FIFO write side  trace cycles, the words presented until then
+                                              leave as usual, the unread FIFO words are
+                                              flushed, and the first word after the flush
                                               begins with a loss marker; APB accesses end
                                               with PSLVERR and read data 0
 trace   FIFO read side, prefetch buffer,      the core side starts a new epoch, clears the
         output register; trace_valid is 0     coder's count of skipped slots not yet
-                                              announced (3.6), holds its write pointer at
+        from the assertion on                 announced (3.6), holds its write pointer at
                                               zero and writes no words;
                                               header records wait in the packer, words
                                               closed meanwhile hold latency records only and
                                               are counted as lost; the words discarded from
                                               the FIFO, the prefetch buffer and the output
-                                              register are counted as lost (2.4); the first
-                                              word after the release begins with a loss
-                                              marker
+                                              register are counted as lost (2.4), the word
+                                              presented at the assertion included; the
+                                              first word after the release begins with a
+                                              loss marker
 APB     the bridge, both halves               core registers keep their values; an access
                                               whose request has reached the core completes
                                               there, else it is not performed; apb_pready is
                                               0 until the bridge leaves reset
 ======  ====================================  ==============================================
 
+The trace side sees a core reset through a two-stage synchronizer on
+trace_clk, whose path from core_rst_n is bounded to one trace period. It
+therefore sees the reset at the second or third trace_clk edge after
+core_rst_n falls, within three trace cycles. The output register takes words
+as usual up to and including that edge, and every word that it has taken
+leaves when it is accepted, also while the core reset is asserted. From the
+next edge on, the prefetch buffer and the unread FIFO words are flushed.
+
+trace_valid is 0 from the fall of trace_rst_n on, and at power-up with
+trace_rst_n low before the first trace_clk edge, because the synchronized
+trace reset asserts asynchronously and gates it. A word presented when the
+reset asserts is not transferred. It is discarded with the output register
+and counted as lost, in LOST_WORDS and in the next loss marker.
+
 A trace or core reset that meets a pending count of skipped slots clears it,
-and those slots are announced nowhere. A trace reset is a loss (3.6), and the
-slots skipped from the cycle after its loss on, while the trace side stays in
-reset or after the release, are counted and announced in the new epoch. A core reset clears the count together with SKIPPED_SLOTS. A second
-trace or core reset that comes after a slot is skipped in the new epoch and
-before its loss marker is written clears the count as well. The one marker
-then written stands for every loss since the last written word, and the skip
-counts after it count only the slots skipped after the last of them.
+and those slots are announced nowhere. A trace reset is a loss (3.6), unless
+it merges with the trace reset before it (below), and the slots skipped from
+the cycle after its loss on, while the trace side stays in reset or after the
+release, are counted and announced in the new epoch. A core reset clears the
+count together with SKIPPED_SLOTS. A second trace or core reset that comes
+after a slot is skipped in the new epoch and before its loss marker is
+written clears the count as well. The one marker then written stands for
+every loss since the last written word, and the skip counts after it count
+only the slots skipped after the last of them.
+
+Two trace resets are two losses when trace_rst_n stays high between them for
+at least three trace_clk cycles (3.75 ns). The trace side leaves reset at the
+second trace_clk edge after trace_rst_n rises, or at the third when the first
+edge falls in the synchronizer's recovery window, which is up to 2.5 ns after
+the rise. The core side's synchronizer must then find the trace side out of
+reset at one core_clk edge, which takes a further 1.0 ns, and the remaining
+0.25 ns covers the flops' recovery, setup and hold windows. After a release
+shorter than one trace_clk cycle the trace side does not leave reset, and the
+two resets are one. A release between the two gives one loss or two. When it
+gives one, the trace side held no word during the release, the marker stands
+for both resets, and the skip counts after it begin in the cycle after the
+first reset's loss.
 
 The slot presented in the first core cycle after core_rst_n rises reaches the
-filter's first stage on its first cycle out of reset and is processed. The
-slot of the last cycle with core_rst_n low is dropped. An APB transfer in the
-first apb_pclk cycle after apb_presetn rises waits with apb_pready 0 and then
-completes. A word taken in the first trace cycle after trace_rst_n rises is
-the first word after the release.
+filter's first stage on its first cycle out of reset and is processed with
+timestamp 0. The slot of the last cycle with core_rst_n low is dropped. An
+APB transfer in the first apb_pclk cycle after apb_presetn rises waits with
+apb_pready 0 and then completes. A word taken in the first trace cycle after
+trace_rst_n rises is the first word after the release.
 
 In the ``shift`` mode (test_mode 1, scan_en 1) the three clock ports are driven
 in phase at 100 MHz and the 16 scan chains shift from scan_in to scan_out.
@@ -780,7 +864,10 @@ resource.
 ===========================================  ===================================================
 case                                         outcome
 ===========================================  ===================================================
-two completions to one entry in one cycle    one lookup, checked in slot order (4.3)
+two completions to one entry in one cycle    one lookup, checked in slot order, when tag
+                                             and requester ID are equal, else two lookups
+                                             in slot order, the second's latency one cycle
+                                             longer (4.3)
 completion while its allocation is queued    matched against the allocation (4.4)
 tag reused while outstanding                 the new allocation replaces the entry, counts a
                                              collision; earlier lookups write nothing back
@@ -817,5 +904,7 @@ marker                                       stands for every loss since the las
                                              word, and the skip counts after it begin in
                                              the cycle after the last loss; a core reset
                                              also clears SKIPPED_SLOTS (5)
+trace reset after a release shorter than     one loss with the reset before it, or a loss
+three trace_clk cycles                       of its own (5)
 reset of one domain, first cycle after       section 5
 ===========================================  ===================================================

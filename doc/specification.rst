@@ -102,14 +102,21 @@ specification, section 5. No port accepts a transfer while the logic behind
 it is in reset. The clocks run while a reset is asserted, and each reset is
 held for at least four cycles of its own clock and of core_clk.
 
-The core reset is released synchronously by decision. The two capture
-stages carry no reset, and the slot presented in the first core cycle after
-core_rst_n rises must reach the filter's first stage on that stage's first
-cycle out of reset, while the slot of the last cycle in reset is dropped.
-This holds only when two core_clk edges separate the rise of core_rst_n from
-the release of its synchronizer, which an asynchronous release cannot
-guarantee. core_rst_n is therefore specified with an input delay of 30 to
-400 ps against core_clk, as for the receive tap, and its release is timed.
+The core reset is released synchronously by decision. The slot registers of
+the two capture stages carry no reset, and the slot presented in the first
+core cycle after core_rst_n rises must reach the filter's first stage on that
+stage's first cycle out of reset, while the slot of the last cycle in reset
+is dropped. This holds only when two core_clk edges separate the rise of
+core_rst_n from the release of its synchronizer, which an asynchronous
+release cannot guarantee. core_rst_n is therefore specified with an input
+delay of 30 to 400 ps against core_clk, as for the receive tap, and its
+release is timed.
+
+The same two edges set the timestamp origin. The timestamp counter leaves
+the core reset reading 2, and the two time registers of the capture stages
+take the times 1 and 0 of the first two cycles while still in reset. The slot
+presented in the first core cycle after core_rst_n rises therefore has
+timestamp 0, and the counter counts core cycles from there.
 The trace and APB resets stay asynchronous, because a release one cycle late
 is absorbed by the trace port's valid/ready and by the APB bridge, which holds
 apb_pready low in reset and completes a transfer started in the first cycle
@@ -168,16 +175,25 @@ both wait it places one of each. This is the same multiplexer as for two
 records of one kind, with the second place's priority turned from the second
 latency record to the first coder record.
 
+trace_data comes from the output register. trace_valid is the output
+register's valid flop ANDed with the synchronized trace reset, as apb_pready
+is with the APB reset. The trace reset asserts asynchronously, so trace_valid
+falls with trace_rst_n, and the word then presented is discarded with the
+output register.
+
 The trace FIFO counts the words accepted at the trace port in a 7-bit Gray
-counter that the trace reset does not clear. It crosses to the core side in
-the read pointer's two-stage synchronizers, with the read pointer's bound of
-one core period, and the core side subtracts it from its own count of words
-written six core cycles after it sees the trace reset. By then the last
-accepted word has been counted and has crossed (the count changes at most
-1.25 ns after the reset and then needs at most 3 ns through the bounded path
-and the synchronizer). The difference, at most 67 words, is the number of
-words that the reset discarded, and the core side reads the FIFO full until
-it is taken.
+counter that the trace reset does not clear. A transfer is taken into one
+flop first and counted at the next trace_clk edge, because the trace reset
+that blocks a transfer can rise at any time and must not reach the count's
+bits apart. The count crosses to the core side in the read pointer's
+two-stage synchronizers, with the read pointer's bound of one core period,
+and the core side subtracts it from its own count of words written six core
+cycles after it sees the trace reset. By then the last accepted word has
+been counted and has crossed (the count changes at most 1.25 ns after the
+reset and then needs at most 3 ns through the bounded path and the
+synchronizer). The difference, at most 67 words, is the number of words that
+the reset discarded, and the core side reads the FIFO full until it is
+taken.
 
 The APB registers are read in two core cycles. The access cycle registers a
 one-hot select of the addressed register, all zero for a refused access, and
@@ -192,6 +208,12 @@ passed or not, with their literal fields and filter results. It works beside
 the coder, so that completions reach it whatever the rules select, and it
 sees requester IDs before the coder replaces them. An entry keeps its
 request's filter result, which decides whether its latency record is traced.
+
+The tracker counts latencies on a 42-bit cycle counter of its own, which the
+core reset clears and which is never loaded. The request time stored in an
+entry is read from this counter, and the inbound wrap counts follow its
+bit 26. A TIME_LOAD write therefore moves neither the latency of a request in
+flight nor the wrap counts.
 
 The tracker's lookup pipeline has four stages, T0 to T3 (interface
 specification, section 4.5). Its update loop from the read registers through
@@ -1081,9 +1103,11 @@ and the prefetch control
 APB inputs and outputs                            10000 - 4000 - 300     5700 ps
 ================================================  =====================  =======
 
-The taps and the trace outputs meet their registers through one buffer and
-no logic. trace_ready passes a buffer tree and one mux level to about 260
-register selects and the enables of the 14 accepted-count flops, planned at about 230 ps at SS against its 675 ps. On the
+The taps and trace_data meet their registers through one buffer and no
+logic, and trace_valid passes one AND gate with the trace reset. trace_ready
+passes a buffer tree and one mux level to about 260 register selects and one
+AND gate to the accepted count's transfer flop, planned at about 230 ps at SS
+against its 675 ps. On the
 hold side, the taps and core_rst_n change at least 30 ps after the edge. That
 covers the 8 ps hold uncertainty and leaves 22 ps, with the input buffer's
 delay, for the register's hold time and its distance from the mean arrival.
@@ -1158,10 +1182,8 @@ taken into this specification.
 
 The self-checking SystemVerilog testbench is written from the interface
 specification independently of the RTL. It has the twelve runs below, under
-40 s together, each selected by a plusarg. The testbench patch of the release
-1.4 ECO extends ``+test=trace_reset`` on the patched design, and it checks in
-every run that no skip count after a loss marker counts a slot skipped
-before the loss.
+40 s together, each selected by a plusarg. Every run checks that no skip
+count after a loss marker counts a slot skipped before the loss.
 
 =====================  =========================================================================
 run                    checks
@@ -1175,14 +1197,17 @@ run                    checks
 +test=queue_drop       full bank queues, dropped lookups, allocations and last completions
 +test=collision        tag reuse while outstanding and two cycles after the last completion,
                        inbound collision, unexpected completions
-+test=long_latency     time base preset by TIME_LOAD, latencies past 2^27 and 3 x 2^26 cycles
-+test=core_reset       core reset alone in mid-traffic, slot and APB transfer right after release
++test=long_latency     time loads across outstanding requests of both tables, forward, back and
+                       past 2^32, and a sweep of every entry completed past 2^14 cycles
++test=core_reset       core reset alone in mid-traffic, slot and APB transfer right after release,
+                       timestamp origin
 +test=trace_reset      trace reset alone under traffic and on an idle link, decoding after the
-                       loss marker, a loss between a literal and its first index; with the
-                       release 1.4 patch also skips pending at a trace reset, slots skipped
+                       loss marker, a loss between a literal and its first index, skips
+                       pending at a trace reset, slots skipped
                        while the trace side is in reset, a skip next to the loss, a trace or
                        core reset between a skip and the marker, and a sustained workload
-                       with twelve trace resets while slots are skipped
+                       with twelve trace resets while slots are skipped, trace_valid 0 from the
+                       assertion of the trace reset
 +test=apb_reset        APB reset alone in mid-traffic, transfer in the first cycle after release
 +test=registers        register map, errors, rule write timing, counter reads, idle flush
 +test=dictionary       same-cycle inserts in slot order, pointer wrap, all three dictionaries
@@ -1190,6 +1215,13 @@ run                    checks
 
 14.3 Other checks
 -----------------
+
+The tracker's wrap counts and latencies past 2^26 cycles lie beyond any run
+of the testbench, because its cycle counter is never loaded and the bench
+cannot reach inside the design. A unit bench of the tracker
+(``make tracker-wrap``) presets the counter and checks 768 latency records
+across 2^26, 2^27, 3 x 2^26, 2^32 and 2^42 cycles, with the wrap count of
+every inbound entry read before its completion.
 
 Sign-off runs the testbench on the RTL and the netlists, and requires 90% of
 lines and branches covered from RTL freeze on. Mutation testing starts once
@@ -1223,10 +1255,7 @@ clears the coder's count of skipped slots not yet announced, and the slots
 whose count it clears are announced nowhere, not even in the loss marker's
 fields. The decoder learns of them only as the difference between
 SKIPPED_SLOTS and the skip counts in the trace, without knowing at which loss
-they were skipped (interface specification, section 2.4). Release 1.3 kept
-the count through a loss, so that the first skip count after a loss marker
-could include slots skipped before it. Release 1.4 resolves this by an ECO on
-the release 1.3 block.
+they were skipped (interface specification, section 2.4).
 
 The header records inside FIFO words discarded at a trace reset are counted
 as written, because the core side does not know which words they were. The

@@ -2,10 +2,10 @@
 # handoff.mk  Hand-off views of the routed block and their checks
 # ----------------------------------------------------------------------
 
-# The block that ships is the release 1.4 ECO's, so the views come from
-# its final database unless HANDOFF_DB_DIR names another results folder,
-# which is then taken as it is and never rebuilt
-HANDOFF_DB_DIR    ?= $(abspath $(BUILD))/skip_loss/results
+# The views come from the flow's final database unless HANDOFF_DB_DIR
+# names another results folder, which is then taken as it is and never
+# rebuilt
+HANDOFF_DB_DIR    ?= $(FLOW_RESULTS)
 HANDOFF_DIR       ?= $(abspath $(BUILD))/handoff
 HANDOFF_WORK      ?= $(abspath $(BUILD))/checks/handoff
 HANDOFF_RUN       ?= the final database in $(HANDOFF_DB_DIR)

@@ -165,8 +165,11 @@ So did frozen (ports, pins, pin order, outline, placement and clock tree
 against run 15's database), placement, macros, grid, electrical, slack in
 every mode and corner, clocks, SDC, IR drop and power. The routing and drc
 checks failed on the via corner spacings of section 4, and the goal of 320
-rerouted nets failed because the figure counts the 133 removed nets and
-the 29 held nets as well. The three stand in ``signoff/pending``.
+rerouted nets failed because the figure counts removed nets and held
+nets as well. Its parts do not add up exactly: the wire check found 329
+nets routed again (300 whose pins changed and 29 held) and 133 removed,
+462 together, against the figure's 461. The difference of one net was not
+traced, and run 16's databases are no longer at hand to trace it.
 
 The own checks passed: clock report and offset table, hold budget, cell
 check, scan shift simulation, chain trace, wire check (128,338 nets kept
@@ -192,7 +195,7 @@ power at TT                           119.8 mW                    119.8 mW
 placed cells                          128,741                     128,807
 cells added / removed / resized       --                          199 / 133 / 0
 cells moved                           --                          0
-nets routed again                     --                          329 (461 by the figure)
+nets routed again                     --                          329, and 133 removed (461 by the figure)
 hold buffers, of cell area            3,923, 1.51%                3,923, 1.51%
 SLVT share                            8.09%                       8.13%
 wire length                           1,037,663 um                1,038,528 um
