@@ -16,13 +16,10 @@ The die is a 2:1 rectangle with the long side north, 287.28 by 143.64 um
 block uses M1 to M7 for signals and M8 and M9 for its supply straps, and the
 LEF view carries the obstructions.
 
-Release 1.4 delivers the block of the ECO that clears the pending skip
-count at a loss (run 16), built on release 1.3's block (run 15). The ECO
-keeps the ports, pins, outline, placement and clock tree of release 1.3,
-so the figures of these notes, which come from run 15 where not stated
-otherwise, hold for it within the differences that run 16's record lists.
-Release 1.4 is not signed off: its routing and rule-deck checks fail on
-via corner spacings in the ECO's window.
+Release 1.5 delivers the block of run 17, built whole from its RTL. The
+figures of these notes come from run 17 where they name it, and from run 15,
+release 1.3's block of the same floorplan, grid and clock plan, where they
+name that run.
 
 The block's GDS holds the standard cells, the grid and the routing. The ten
 register-file macros are the platform's fakeregfile models, which have no
@@ -197,7 +194,7 @@ nominal latency by planned offsets of at most 120 ps either way, and each
 offset must lie within 15 ps of its plan at each corner. The offset table
 is written by ``make clock-report`` from the final database with its
 extraction, one corner a session and without the OCV derates, into the
-generated file scripts/clock_groups.rst, beside its generator. The tables below are run 15's.
+generated file scripts/clock_groups.rst, beside its generator. The tables below are run 17's.
 
 The nominal latency is the insertion delay of the registers and FIFO
 macro clock pins outside the groups, and skew is the spread of those
@@ -206,12 +203,12 @@ latencies, in ps. Both are limited at SS, to 350 ps and 80 ps.
 =========  ======  =====  =========  ====  ======
 clock      corner  sinks  insertion  skew  result
 =========  ======  =====  =========  ====  ======
-core_clk   SS      17933  290.0      74.6  pass
-core_clk   TT      17933  226.8      66.5  pass
-core_clk   FF      17933  192.3      63.2  pass
-trace_clk  SS      836    159.6      24.5  pass
-trace_clk  TT      836    123.7      21.7  pass
-trace_clk  FF      836    104.7      21.0  pass
+core_clk   SS      18017  292.0      58.7  pass
+core_clk   TT      18017  227.7      53.6  pass
+core_clk   FF      18017  193.5      51.4  pass
+trace_clk  SS      837    156.7      23.4  pass
+trace_clk  TT      837    121.3      19.6  pass
+trace_clk  FF      837    102.4      17.9  pass
 =========  ======  =====  =========  ====  ======
 
 Each group's offset is its mean latency less the nominal latency at the
@@ -220,18 +217,18 @@ same corner, in ps, and the plan is given by scripts/clock_offsets.tcl.
 ===============  ======  =======  =====  ========  ==========  ======
 group            corner  nominal  plan   achieved  difference  result
 ===============  ======  =======  =====  ========  ==========  ======
-outbound_macros  SS      290.0    -70.0  -68.3     +1.7        pass
-outbound_macros  TT      226.8    -54.1  -54.8     -0.7        pass
-outbound_macros  FF      192.3    -46.2  -47.9     -1.7        pass
-inbound_macros   SS      290.0    -70.0  -71.3     -1.3        pass
-inbound_macros   TT      226.8    -52.5  -52.9     -0.4        pass
-inbound_macros   FF      192.3    -43.4  -43.4     -0.0        pass
-outbound_loop    SS      290.0    -30.0  -22.5     +7.5        pass
-outbound_loop    TT      226.8    -22.4  -12.8     +9.6        pass
-outbound_loop    FF      192.3    -19.1  -8.1      +11.0       pass
-inbound_loop     SS      290.0    -30.0  -28.1     +1.9        pass
-inbound_loop     TT      226.8    -20.4  -19.3     +1.1        pass
-inbound_loop     FF      192.3    -15.9  -14.9     +1.0        pass
+outbound_macros  SS      292.0    -70.0  -70.1     -0.1        pass
+outbound_macros  TT      227.7    -54.1  -54.0     +0.1        pass
+outbound_macros  FF      193.5    -46.2  -45.8     +0.4        pass
+inbound_macros   SS      292.0    -70.0  -71.4     -1.4        pass
+inbound_macros   TT      227.7    -52.5  -53.2     -0.7        pass
+inbound_macros   FF      193.5    -43.4  -44.0     -0.6        pass
+outbound_loop    SS      292.0    -30.0  -24.1     +5.9        pass
+outbound_loop    TT      227.7    -22.4  -14.9     +7.5        pass
+outbound_loop    FF      193.5    -19.1  -10.4     +8.7        pass
+inbound_loop     SS      292.0    -30.0  -29.2     +0.8        pass
+inbound_loop     TT      227.7    -20.4  -19.0     +1.4        pass
+inbound_loop     FF      193.5    -15.9  -14.1     +1.8        pass
 ===============  ======  =======  =====  ========  ==========  ======
 
 The reason for each offset is the path class that sets it, and the slack
@@ -241,10 +238,10 @@ class that pays gives up the offset at every corner.
 ===============  ==================================  =============  ==================================
 group            set by                              slack bought   paid by
 ===============  ==================================  =============  ==================================
-outbound_macros  macro input hold                    47.9 ps at FF  write path, read register to macro
-inbound_macros   macro input hold                    43.4 ps at FF  write path, read register to macro
-outbound_loop    write path, read register to macro  22.5 ps at SS  read path, macro to read register
-inbound_loop     write path, read register to macro  28.1 ps at SS  read path, macro to read register
+outbound_macros  macro input hold                    45.8 ps at FF  write path, read register to macro
+inbound_macros   macro input hold                    44.0 ps at FF  write path, read register to macro
+outbound_loop    write path, read register to macro  24.1 ps at SS  read path, macro to read register
+inbound_loop     write path, read register to macro  29.2 ps at SS  read path, macro to read register
 ===============  ==================================  =============  ==================================
 
 8 Estimates

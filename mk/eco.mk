@@ -63,8 +63,10 @@ $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_KEYS)/eco.key $(FLOW_RESULTS)/5_2_route.odb
 # like the detailed route, with its memory, which took 1 h 43 min for 47
 # hold buffers (run 12, trial 12d). ECO_IN_FLOW 0 leaves the stage out, and
 # finishing then reads the detailed route with its filler cells. The
-# choice is part of the key that finishing follows.
-ECO_IN_FLOW := 1
+# choice is part of the key that finishing follows. The stage is left out
+# by default: on run 17 it found hold at FF 3.7 ps, met but under its 5 ps
+# margin, and would have routed two hold buffers that way.
+ECO_IN_FLOW := 0
 $(FLOW_KEYS)/eco.key: private KEY_EXTRA = $(ECO_SETTINGS) ECO_IN_FLOW=$(ECO_IN_FLOW)
 
 ifeq ($(ECO_IN_FLOW),1)

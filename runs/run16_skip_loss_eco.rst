@@ -201,6 +201,10 @@ SLVT share                            8.09%                       8.13%
 wire length                           1,037,663 um                1,038,528 um
 ====================================  ==========================  ==========================
 
+The shift row gives the report's figure setup_slack_shift_SS_ns and its
+TT and FF forms, which take the recovery items' +982.6 ps; run 15's worst
+shift setup item read +4,632 ps at SS.
+
 The worst setup path at SS is now the ECO's own, from the encode stage's
 skipped-slot register to the count, at +13.2 ps. No timing repair was
 needed, so the ECO adds no buffer.
