@@ -59,7 +59,7 @@ reason         = "header bits outside every field the block decodes, and the byt
 # Power
 # ------------------------------------------------------------------
 
-# The chip's bumps land on every second M9 strap of each rail, about
+# The chip's bumps land on every sixth M9 strap of each rail, about
 # 43 um apart across and 46 um along the straps (integration notes,
 # section 9). Fed along the whole of each strap, the drop would read low.
 [power]

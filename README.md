@@ -11,7 +11,11 @@ four-macro FIFO and leave by valid/ready. Rules and counters sit behind a
 32-bit APB. The block is implemented flat in ASAP7 (`navelwort_trc`).
 
 Release 1.5 ships the block of run 17 (`runs/run17_release.rst`), built
-from an empty folder from the RTL of commit 134b25f. Its sign-off run ended `SIGNOFF PASS navelwort_trc: 28 passed`, and every own check passed beside it, so release 1.5 is signed off.
+from an empty folder from the RTL of commit 134b25f. Its sign-off run ended
+`SIGNOFF PASS navelwort_trc: 28 passed`, and every own check passed beside
+it. Release 1.5 is not signed off. Run 17 was `make final` of one commit
+followed by `make signoff` of another on the same build, and no single
+`make signoff` of one commit from a clean checkout has passed yet.
 
 ![Routed block of run 17: signal metals, M8 and M9 supply straps, macro outlines](runs/run17_layout.png)
 
@@ -79,10 +83,10 @@ leaves the ECO stage out (below).
 
 Open, each listed in `signoff/pending` or below with its figure:
 
-- The release run. `signoff run --release` and `make handoff-fault` were
-  not run on run 17's block, and run 17 was `make final` of commit 134b25f
-  followed by `make signoff` of commit 0d69b24 on the same build, not one
-  `make signoff` from an empty folder.
+- The sign-off run. No single `make signoff` of one commit from a clean
+  checkout has passed: run 17 was `make final` of commit 134b25f followed
+  by `make signoff` of commit 0d69b24 on the same build. `signoff run
+  --release` and `make handoff-fault` were not run on run 17's block.
 - The ECO stage is left out of the build (`ECO_IN_FLOW=0`). On run 17 it
   found hold at FF of +3.7 ps, met but under its 5 ps margin, and was
   stopped before the route of its two hold buffers.
