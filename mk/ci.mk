@@ -4,13 +4,20 @@
 
 SIGNOFF_OUT := $(BUILD)/signoff
 
-.PHONY: ci ci-signoff signoff
+.PHONY: ci ci-function ci-layout ci-signoff signoff
 
 # Lock, design, bench, coverage and mutants
 ci-signoff:
 	signoff run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci
 
-ci: model-test ci-signoff tracker-wrap ci-place early check-floorplan
+# The function checks and the flow through global placement share no
+# files, so they run side by side in two jobs.
+ci:
+	@$(MAKE) --no-print-directory -j2 ci-function ci-layout
+
+ci-function: model-test ci-signoff tracker-wrap
+
+ci-layout: ci-place early check-floorplan
 
 # ----------------------------------------------------------------------
 # Sign-off
