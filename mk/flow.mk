@@ -13,8 +13,8 @@ FLOW_SDC     ?= $(CURDIR)/constraints/func.sdc
 # barred here on the command line.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-# The platform's own targets depend on each other only by files, so they
-# run one at a time even under make -j.
+# The platform's do- targets have no prerequisites and rely on the order
+# of the command line, so they run one at a time even under make -j.
 ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_CONFIG) \
   WORK_HOME=$(FLOW_WORK) \

@@ -226,11 +226,11 @@ The test command, which `.ci/run` calls, is:
 
     make ci
 
-It runs the reference model's tests, `signoff run` on lock, design, bench,
-coverage and mutants, the tracker's unit bench, the flow through global
-placement with its checks,
-the early sign-off run on the placed database, and the floorplan and scan
-check. Other targets:
+It runs two jobs side by side. One runs the reference model's tests,
+`signoff run` on lock, design, bench, coverage and mutants, and the
+tracker's unit bench. The other runs the flow through global placement
+with its checks, the early sign-off run on the placed database, and the
+floorplan and scan check. Other targets:
 
 | target | what it does |
 |---|---|
