@@ -16,10 +16,10 @@ The die is a 2:1 rectangle with the long side north, 287.28 by 143.64 um
 block uses M1 to M7 for signals and M8 and M9 for its supply straps, and the
 LEF view carries the obstructions.
 
-Release 1.5 delivers the block of run 17, built whole from its RTL. The
-figures of these notes come from run 17 where they name it, and from run 15,
-release 1.3's block of the same floorplan, grid and clock plan, where they
-name that run.
+Release 1.5 delivers the block of run 18, built whole from its RTL by one
+sign-off run from a clean checkout. The figures of these notes come from
+run 18 where they name it, and from run 15, release 1.3's block of the same
+floorplan, grid and clock plan, where they name that run.
 
 The block's GDS holds the standard cells, the grid and the routing. The ten
 register-file macros are the platform's fakeregfile models, which have no
@@ -194,7 +194,7 @@ nominal latency by planned offsets of at most 120 ps either way, and each
 offset must lie within 15 ps of its plan at each corner. The offset table
 is written by ``make clock-report`` from the final database with its
 extraction, one corner a session and without the OCV derates, into the
-generated file scripts/clock_groups.rst, beside its generator. The tables below are run 17's.
+generated file scripts/clock_groups.rst, beside its generator. The tables below are run 18's.
 
 The nominal latency is the insertion delay of the registers and FIFO
 macro clock pins outside the groups, and skew is the spread of those
@@ -203,11 +203,11 @@ latencies, in ps. Both are limited at SS, to 350 ps and 80 ps.
 =========  ======  =====  =========  ====  ======
 clock      corner  sinks  insertion  skew  result
 =========  ======  =====  =========  ====  ======
-core_clk   SS      18017  292.0      58.7  pass
-core_clk   TT      18017  227.7      53.6  pass
-core_clk   FF      18017  193.5      51.4  pass
-trace_clk  SS      837    156.7      23.4  pass
-trace_clk  TT      837    121.3      19.6  pass
+core_clk   SS      18017  292.3      60.2  pass
+core_clk   TT      18017  228.0      54.7  pass
+core_clk   FF      18017  193.7      52.7  pass
+trace_clk  SS      837    156.6      23.4  pass
+trace_clk  TT      837    121.2      19.6  pass
 trace_clk  FF      837    102.4      17.9  pass
 =========  ======  =====  =========  ====  ======
 
@@ -217,18 +217,18 @@ same corner, in ps, and the plan is given by scripts/clock_offsets.tcl.
 ===============  ======  =======  =====  ========  ==========  ======
 group            corner  nominal  plan   achieved  difference  result
 ===============  ======  =======  =====  ========  ==========  ======
-outbound_macros  SS      292.0    -70.0  -70.1     -0.1        pass
-outbound_macros  TT      227.7    -54.1  -54.0     +0.1        pass
-outbound_macros  FF      193.5    -46.2  -45.8     +0.4        pass
-inbound_macros   SS      292.0    -70.0  -71.4     -1.4        pass
-inbound_macros   TT      227.7    -52.5  -53.2     -0.7        pass
-inbound_macros   FF      193.5    -43.4  -44.0     -0.6        pass
-outbound_loop    SS      292.0    -30.0  -24.1     +5.9        pass
-outbound_loop    TT      227.7    -22.4  -14.9     +7.5        pass
-outbound_loop    FF      193.5    -19.1  -10.4     +8.7        pass
-inbound_loop     SS      292.0    -30.0  -29.2     +0.8        pass
-inbound_loop     TT      227.7    -20.4  -19.0     +1.4        pass
-inbound_loop     FF      193.5    -15.9  -14.1     +1.8        pass
+outbound_macros  SS      292.3    -70.0  -71.4     -1.4        pass
+outbound_macros  TT      228.0    -54.1  -55.1     -1.0        pass
+outbound_macros  FF      193.7    -46.2  -46.8     -0.6        pass
+inbound_macros   SS      292.3    -70.0  -71.5     -1.5        pass
+inbound_macros   TT      228.0    -52.5  -53.3     -0.8        pass
+inbound_macros   FF      193.7    -43.4  -44.0     -0.6        pass
+outbound_loop    SS      292.3    -30.0  -26.0     +4.0        pass
+outbound_loop    TT      228.0    -22.4  -16.5     +5.9        pass
+outbound_loop    FF      193.7    -19.1  -11.8     +7.3        pass
+inbound_loop     SS      292.3    -30.0  -29.4     +0.6        pass
+inbound_loop     TT      228.0    -20.4  -19.3     +1.1        pass
+inbound_loop     FF      193.7    -15.9  -14.3     +1.6        pass
 ===============  ======  =======  =====  ========  ==========  ======
 
 The reason for each offset is the path class that sets it, and the slack
@@ -238,10 +238,10 @@ class that pays gives up the offset at every corner.
 ===============  ==================================  =============  ==================================
 group            set by                              slack bought   paid by
 ===============  ==================================  =============  ==================================
-outbound_macros  macro input hold                    45.8 ps at FF  write path, read register to macro
+outbound_macros  macro input hold                    46.8 ps at FF  write path, read register to macro
 inbound_macros   macro input hold                    44.0 ps at FF  write path, read register to macro
-outbound_loop    write path, read register to macro  24.1 ps at SS  read path, macro to read register
-inbound_loop     write path, read register to macro  29.2 ps at SS  read path, macro to read register
+outbound_loop    write path, read register to macro  26.0 ps at SS  read path, macro to read register
+inbound_loop     write path, read register to macro  29.4 ps at SS  read path, macro to read register
 ===============  ==================================  =============  ==================================
 
 8 Estimates
@@ -279,7 +279,7 @@ ends only, sees more drop than the block's report gives. At chip level the drop 
 the integrator divides the chip's IR budget between the chip grid and the
 block, and the block's measured drop is given in its sign-off report.
 
-The sign-off's static IR check of run 15, at the workload's 119.8 mW at TT
+The sign-off's static IR check of run 18, at the workload's 119.9 mW at TT
 (66.1 mW of it in the macros, an estimate, section 8), gave the drops
 below from these feed points, in mV, against a limit of 2% of 0.7 V on
 each rail.
@@ -287,7 +287,7 @@ each rail.
 =====  ====  =====  ==========================================
 rail   mV    share  worst place
 =====  ====  =====  ==========================================
-VDD    10.1  1.44%  clock group buffer at (273.6, 55.9) um
+VDD    10.0  1.42%  clock group buffer at (273.6, 55.9) um
 VSS    12.6  1.80%  clock group buffer at (273.6, 27.5) um
 =====  ====  =====  ==========================================
 
@@ -429,18 +429,18 @@ early and late models, read with ``-min`` and ``-max``, in a wrapper under
 the same budgets, each moved by its reference register's clock arrival.
 trace_rst_n, apb_presetn and scan_out are bounded only by set_max_delay
 without a clock, which a model does not carry, and are left to flat
-timing. The worst port slacks of run 15 are given below,
+timing. The worst port slacks of run 18 are given below,
 in ps.
 
 ======  ===========  ============  ==========  ===========
 corner  setup, flat  setup, model  hold, flat  hold, model
 ======  ===========  ============  ==========  ===========
-SS      194.0        194.0         28.6        28.6
-TT      338.7        338.7         26.7        26.7
-FF      415.7        415.7         19.3        19.3
+SS      269.6        269.6         34.8        34.8
+TT      395.1        395.1         33.2        33.2
+FF      458.3        458.3         18.8        18.8
 ======  ===========  ============  ==========  ===========
 
-At every port of runs 11 and 15, input and output, the models' setup and
+At every port of runs 11, 15 and 18, input and output, the models' setup and
 hold slacks equal the flat slacks to 0.1 ps at SS, TT and FF, so the chip
 times the block's outputs through the models without a margin of its
 own. The single model that came before read the outputs of run 11 4.4 to
@@ -449,17 +449,17 @@ check holds the models at the SDC's 4 fF port load only. The slacks are
 without derates and so differ from the sign-off run's.
 
 Each check is seen to fail on a broken copy of its view by ``make
-handoff-fault``, as listed below for run 15.
+handoff-fault``, as listed below for run 18.
 
 ============================  ======================================  ==============================================
 target                        broken copy                             failing line
 ============================  ======================================  ==============================================
 handoff-lef-fault             LEF with trace_ready renamed            FAIL LEF pin trace_ready_n is no port of the
                               trace_ready_n                           netlist
-handoff-lib-fault             TT late model with trace_valid's        FAIL TT setup trace_valid: model 424.9 ps,
-                              clock-to-output arc 50 ps slower        flat 474.9 ps, 50.0 ps pessimistic, over 5.0
-handoff-lib-optimistic-fault  TT early model with trace_valid's       FAIL TT hold trace_valid: model 136.6 ps, flat
-                              clock-to-output arc 3 ps slower         133.6 ps, 3.0 ps optimistic
+handoff-lib-fault             TT late model with trace_valid's        FAIL TT setup trace_valid: model 366.9 ps,
+                              clock-to-output arc 50 ps slower        flat 416.9 ps, 50.0 ps pessimistic, over 5.0
+handoff-lib-optimistic-fault  TT early model with trace_valid's       FAIL TT hold trace_valid: model 133.2 ps, flat
+                              clock-to-output arc 3 ps slower         130.2 ps, 3.0 ps optimistic
 handoff-sdc-fault             func SDC naming trace_ready_n           FAIL func: Warning 366: navelwort_trc.func.sdc
                                                                       line 86, port 'trace_ready_n' not found.
 ============================  ======================================  ==============================================
@@ -496,22 +496,21 @@ Hold buffers are the delay cells that the tree stage, the shift step and
 the global route's repair insert for hold, and the delay cells at the scan
 input ports. ``make hold-budget`` sorts them by the mode and path class
 whose hold they serve, at the fast corner with the flow's extraction of
-the final database. The figures of run 15, the block of release 1.3, are
-given below.
+the final database. The figures of run 18 are given below.
 
 ==============================  =====  =======  =========  =========
 path class                      mode   buffers  area um2   cell area
 ==============================  =====  =======  =========  =========
-scan inputs (SI, lockup D)      shift  882      64.3       0.34%
-register data pins              shift  339      24.7       0.13%
-macro inputs                    func   1,049    76.5       0.40%
-paths from input ports          func   1,048    76.4       0.40%
-register data pins              func   605      44.1       0.23%
-all                                    3,923    286.0      1.51%
+scan inputs (SI, lockup D)      shift  859      62.6       0.33%
+register data pins              shift  347      25.3       0.13%
+macro inputs                    func   1,134    82.7       0.43%
+paths from input ports          func   1,041    75.9       0.40%
+register data pins              func   648      47.2       0.25%
+all                                    4,029    293.7      1.55%
 ==============================  =====  =======  =========  =========
 
-The limit is 8% of the cell area. 10,419 of the 128,741 standard cells
-(8.09%) are SLVT, against at most 28%, and no hold buffer is SLVT.
+The limit is 8% of the cell area. 9,652 of the 129,535 standard cells
+(7.45%) are SLVT, against at most 28%, and no hold buffer is SLVT.
 
 In release 1.2 (run 11) the loop registers' wider hold uncertainty applied
 to every path that they capture, their scan inputs included, and the block

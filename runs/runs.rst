@@ -18,11 +18,13 @@ covers the 87 of 435 windows that the deck ran on. Run 13 failed the
 sign-off with six open nets, which its timing read without parasitics. Areas are standard cells
 without taps, fill or macros, after placement in runs 1 and 2, after the
 tree stage in runs 3 and 4, after global route in runs 9 and 12, and on the final
-database in runs 5, 7, 8, 10, 11, 13, 14, 15, 16 and 17. Run 14 is run 13 from the
+database in runs 5, 7, 8, 10, 11, 13, 14, 15, 16, 17 and 18. Run 14 is run 13 from the
 ECO stage on. Run 15 is the whole build of release 1.3. Run 16 is the
 release 1.4 ECO on run 15's block, whose sign-off failed on six
 corner-spacing markers of the deck in the ECO's window (its DRC count). Run 17
-is the whole build of release 1.5, whose sign-off passed.
+is the whole build of release 1.5, whose sign-off passed after a build of
+another commit. Run 18 is release 1.5's one sign-off run of one commit from
+a clean checkout, which passed.
 
 .. table:: Runs of the flow
 
@@ -46,4 +48,5 @@ is the whole build of release 1.5, whose sign-off passed.
    15   d27f7bf     GDS, sign-off run   +31.0       0       +8.6   0         0    18,920    run15_release.rst
    16   e734545     ECO, sign-off run   +13.2       0       +8.6   --        6    18,925    run16_skip_loss_eco.rst
    17   134b25f     GDS, sign-off run   +16.0       0       +3.7   0         0    19,009    run17_release.rst
+   18   39fa656     GDS, sign-off run   +13.1       0       +2.9   0         0    19,009    run18_signoff.rst
    ===  ==========  ==================  ==========  ======  =====  ========  ===  ========  ==========================

@@ -10,12 +10,11 @@ records into 256-bit words. The words cross to the 800 MHz trace clock in a
 four-macro FIFO and leave by valid/ready. Rules and counters sit behind a
 32-bit APB. The block is implemented flat in ASAP7 (`navelwort_trc`).
 
-Release 1.5 ships the block of run 17 (`runs/run17_release.rst`), built
-from an empty folder from the RTL of commit 134b25f. Its sign-off run ended
-`SIGNOFF PASS navelwort_trc: 28 passed`, and every own check passed beside
-it. Release 1.5 is not signed off. Run 17 was `make final` of one commit
-followed by `make signoff` of another on the same build, and no single
-`make signoff` of one commit from a clean checkout has passed yet.
+Release 1.5 ships the block of run 18 (`runs/run18_signoff.rst`), one
+`make signoff` of commit 39fa656 in a clean checkout whose build folder
+started empty. It ended `SIGNOFF PASS navelwort_trc: 28 passed`, every own
+check passed beside it, and the release run, `make handoff` and
+`make handoff-fault` passed on the same block. Release 1.5 is signed off.
 
 ![Routed block of run 17: signal metals, M8 and M9 supply straps, macro outlines](runs/run17_layout.png)
 
@@ -33,63 +32,61 @@ block, and are outside the build and CI.
 
 ## Targets and results
 
-Every figure below comes from run 17 unless its row names another source.
-Run 17 is one `make final` of commit 134b25f in a checkout whose build
-folder started empty, followed by `make signoff SIGNOFF_FLAGS=--record
-HOLD_RUN="run 17"` of commit 0d69b24 on the same build, whose RTL,
-constraints and flow equal 134b25f's, so that the sign-off read the final
-testbench. The run record is `runs/run17_release.rst`, and
-`runs/signoff.csv` holds its recorded figures.
+Every figure below comes from run 18 unless its row names another source.
+Run 18 is one `make signoff SIGNOFF_FLAGS=--record HOLD_RUN="run 18"` of
+commit 39fa656 in a clean checkout whose build folder started empty. The
+run record is `runs/run18_signoff.rst`, and `runs/signoff.csv` holds its
+recorded figures.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS, TT and FF, func | met with extracted parasitics | +16.0, +101.1 and +106.6 ps | run 17 |
-| setup, shift | met | +4,626 ps at SS (recovery +980.8 ps) | run 17 |
-| hold, func and shift, SS to FF | met | +3.7 ps at FF in both modes | run 17 |
-| slew, capacitance, fanout | 0.25 ns, the Liberty limits, 32 | 0.230 ns at SS, none over | run 17 |
-| clock slew | 60 ps | 32.1 ps at TT | run 17 |
-| core_clk insertion delay at SS | at most 350 ps | 292.0 ps | run 17, `make clock-report` |
-| skew outside the groups at SS | at most 80 ps | 58.7 ps core_clk, 23.4 ps trace_clk | run 17, `make clock-report` |
-| group offsets | within 120 ps, and 15 ps of plan | within 8.7 ps of plan at SS, TT and FF (`scripts/clock_groups.rst`) | run 17, `make clock-report` |
-| port register skew | 50 ps core_clk, 62.5 ps trace_clk | 13.6 and 15.0 ps at SS | run 17 |
-| static IR drop | at most 2% per rail | 1.43% VDD (10.0 mV), 1.79% VSS (12.6 mV), from bump points on the M9 straps | run 17 |
-| power at TT, workload | | 119.9 mW, 66.1 mW of it in the macros (an estimate) | run 17 |
-| trace drain under sustained load | 100% | 100% | run 17, bench |
-| placed standard cells | about 48,000 (requirements' estimate, a miss: specification, section 8) | 129,535 on the final database | run 17 |
-| synthesized cells | 45,000 planned | 122,402 | run 17 |
+| setup at SS, TT and FF, func | met with extracted parasitics | +13.1, +102.0 and +107.3 ps | run 18 |
+| setup, shift | met | +4,626 ps at SS (recovery +980.9 ps) | run 18 |
+| hold, func and shift, SS to FF | met | +2.9 ps at FF in both modes | run 18 |
+| slew, capacitance, fanout | 0.25 ns, the Liberty limits, 32 | 0.224 ns at SS, none over | run 18 |
+| clock slew | 60 ps | 28.1 ps at TT | run 18 |
+| core_clk insertion delay at SS | at most 350 ps | 292.3 ps | run 18, `make clock-report` |
+| skew outside the groups at SS | at most 80 ps | 60.2 ps core_clk, 23.4 ps trace_clk | run 18, `make clock-report` |
+| group offsets | within 120 ps, and 15 ps of plan | within 7.3 ps of plan at SS, TT and FF (`scripts/clock_groups.rst`) | run 18, `make clock-report` |
+| port register skew | 50 ps core_clk, 62.5 ps trace_clk | 13.6 and 15.0 ps at SS | run 18 |
+| static IR drop | at most 2% per rail | 1.42% VDD (10.0 mV), 1.80% VSS (12.6 mV), from bump points on the M9 straps | run 18 |
+| power at TT, workload | | 119.9 mW, 66.1 mW of it in the macros (an estimate) | run 18 |
+| trace drain under sustained load | 100% | 100% | run 18, bench |
+| placed standard cells | about 48,000 (requirements' estimate, a miss: specification, section 8) | 129,535 on the final database | run 18 |
+| synthesized cells | 45,000 planned | 122,402 | run 18 |
 | DICT_DEPTH | 8 to 32, nearest 48,000 cells | 8 | set after run 1 |
-| starting utilization | 52% | 52.93% | run 17, `make check-cells` |
-| final utilization | | 56.07% | run 17 |
+| starting utilization | 52% | 52.93% | run 18, `make check-cells` |
+| final utilization | | 56.07% | run 18 |
 | outline | 2:1, long side north, 41,200 to 41,300 um2 | 287.28 x 143.64 um, 41,265 um2 | frozen |
-| SLVT share | at most 28% of cells | 7.45% | run 17 |
-| hold buffers | under 8% of cell area | 1.55% (4,029 buffers, 856 on scan inputs) | run 17, `make hold-budget` |
-| scan chains | 16, balanced within 10% | 16 of 1,231 to 1,232 flops; shift simulation and chain trace pass on the final netlist | run 17 |
-| global route overflow | none | none | run 17 |
-| detailed route | no violation | 0 violations | run 17 |
-| DRC, LVS | no class of error beyond a stock block's | pass (DRC deck of 258 rules; LVS against the routed database, macros as black boxes, no device extracted) | run 17 |
-| line and branch coverage | 90% | 99.2% lines, 97.6% branches | run 17 |
-| mutants | 26 of 30, and 14 of 20 in control | 30 of 30, control 18 of 20 (two survivors in the wrap count, which the unit bench catches) | run 17 |
-| hand-off Liberty models | never optimistic, at most 5 ps pessimistic | within 0.1 ps of flat timing at every port at SS, TT and FF | run 17, `make handoff` |
+| SLVT share | at most 28% of cells | 7.45% | run 18 |
+| hold buffers | under 8% of cell area | 1.55% (4,029 buffers, 859 on scan inputs) | run 18, `make hold-budget` |
+| scan chains | 16, balanced within 10% | 16 of 1,231 to 1,232 flops; shift simulation and chain trace pass on the final netlist | run 18 |
+| global route overflow | none | none | run 18 |
+| detailed route | no violation | 0 violations | run 18 |
+| DRC, LVS | no class of error beyond a stock block's | pass (DRC deck of 258 rules; LVS against the routed database, macros as black boxes, no device extracted) | run 18 |
+| line and branch coverage | 90% | 99.2% lines, 97.6% branches | run 18 |
+| mutants | 26 of 30, and 14 of 20 in control | 30 of 30, control 18 of 20 (two survivors in the wrap count, which the unit bench catches) | run 18 |
+| hand-off Liberty models | never optimistic, at most 5 ps pessimistic | within 0.1 ps of flat timing at every port at SS, TT and FF | run 18, `make handoff` |
 
 ## Status
 
-Closed by run 17: setup and hold in both modes at every corner, slew,
+Closed by run 18: setup and hold in both modes at every corner, slew,
 capacitance and fanout, clock slew, skew and the four clock groups'
 offsets, static IR drop, the hold-buffer budget, DRC, LVS and every
 function check of the sign-off (lock, design, bench, coverage, mutants,
 gate-level simulation, equivalence, structure, crossings), with the three
 mends of release 1.5 and the skip-count change in the RTL. The build
-leaves the ECO stage out (below).
+leaves the ECO stage out (below). Run 18 is one `make signoff` of one
+commit from a clean checkout, and the release run (`signoff run
+--release`, 29 passed), `make handoff` and `make handoff-fault` passed on
+its block.
 
 Open, each listed in `signoff/pending` or below with its figure:
 
-- The sign-off run. No single `make signoff` of one commit from a clean
-  checkout has passed: run 17 was `make final` of commit 134b25f followed
-  by `make signoff` of commit 0d69b24 on the same build. `signoff run
-  --release` and `make handoff-fault` were not run on run 17's block.
 - The ECO stage is left out of the build (`ECO_IN_FLOW=0`). On run 17 it
   found hold at FF of +3.7 ps, met but under its 5 ps margin, and was
-  stopped before the route of its two hold buffers.
+  stopped before the route of its two hold buffers. Run 18, without it,
+  has hold at FF of +2.9 ps.
 - The ECO stage's repair branch with new cells. It ran once, on a copy of
   run 11's routed database without its eight longest hold chains (run 12,
   trial 12d). It added 47 hold buffers, which took shift hold at FF from
@@ -159,9 +156,9 @@ section 9.1):
 
 `make handoff` builds the views from the final database into
 `build/handoff/` and checks each one (integration notes, sections 6 and
-11). Run 17's views were built and checked as listed below.
+11). Run 18's views were built and checked as listed below.
 
-| view | files | check on run 17 |
+| view | files | check on run 18 |
 |---|---|---|
 | GDS | `navelwort_trc.gds` | labels read by the LEF check |
 | LEF | `navelwort_trc.lef` | 963 signal pins and 2 supply pins match 965 netlist ports and 967 GDS labels |
@@ -192,30 +189,33 @@ a scratch folder; nothing there is committed.
 
 `make signoff` builds the block from an empty `build/` to GDS, then runs
 `signoff run` beside the own checks, and fails unless the run ends with
-SIGNOFF PASS and every own check passes. Run 17's stages took the times
+SIGNOFF PASS and every own check passes. Run 18's stages took the times
 below (`build/flow/stage_times.txt`).
 
 | stage | wall time |
 |---|---|
-| synthesis | 6 min |
-| floorplan to placement | 15 min |
-| tree stage and shift step | 43 min |
-| global route | 13 min |
-| detailed route | 3 h 18 min |
-| ECO stage | left out (run 17 stopped it after 89 s of extraction and its first repair) |
-| fill and finishing | 11 min |
-| sign-off run and own checks | 53 min, beside `make handoff` |
+| synthesis | 7 min |
+| floorplan to placement | 16 min |
+| tree stage and shift step | 52 min |
+| global route | 16 min |
+| detailed route | 4 h 1 min |
+| ECO stage | left out |
+| fill and finishing | 13 min |
+| sign-off run and own checks | 66 min, beside `make handoff`, `make handoff-fault` and the release run |
 
-The stages run with 8 threads and the detailed route with 6. The flow of
-run 17 took 4 h 46 min from an empty folder, without the stopped
-ECO stage.
+The stages run with 8 threads and the detailed route with 6. In run 18
+the flow took 5 h 44 min from an empty folder and `make signoff` 6 h 50
+min. Synthesis to the tree stage ran beside two CI runs, and the shift
+step, global route and detailed route took 18% to 23% longer than in run
+17 for a cause that was not traced.
 
 The detailed route does not repeat exactly at 6 threads, even from the
-same global-route database. Runs 13 and 15 had 58,890 and 58,499 violations
-after the first pass, and their slacks came out within 1.1 ps of each other.
+same global-route database. Runs 17 and 18 routed the same global route
+and had 57,186 and 56,786 violations after the first pass, and their
+slacks came out within 2.9 ps of each other.
 
-Detailed routing peaked at 47.7 GB by the router's count with 6 threads
-(run 17; 48.9 GB resident in runs 11 and 15), so on a 48 GB machine it must
+Detailed routing peaked at 47.8 GB by the router's count and 48.9 GB
+resident with 6 threads (run 18), so on a 48 GB machine it must
 run alone, with swap space as a guard. `make handoff` then takes about 45
 minutes on 2 threads beside the sign-off run (run 15), and 28 minutes alone
 (run 11).
