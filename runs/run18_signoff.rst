@@ -137,3 +137,15 @@ on this block. The DRC deck ran on 87 of the die's 435 windows, as the
 sign-off draws them, and the other windows were not checked. The cause of
 the longer shift step, global route and detailed route against run 17 was
 not traced.
+
+6 CI time
+=========
+
+After run 18 and the release run had ended, ``.ci/run`` of commit 33147af
+ran from a fresh clone with an empty HOME on this machine with nothing
+else running and passed in 1,903 s (31 min 43 s), against the aim of 20
+minutes. Its flow through global placement set the time, with synthesis
+at 525 s, floorplan at 127 s and global placement at 893 s. The same CI
+beside run 18's early stages had passed in 1,534 s, with synthesis at
+453 s and global placement at 709 s. Why the run alone was slower was not
+traced.

@@ -18,7 +18,8 @@ check passed beside it, and the release run, `make handoff` and
 
 ![Routed block of run 17: signal metals, M8 and M9 supply straps, macro outlines](runs/run17_layout.png)
 
-The picture shows run 17's GDS: the signal metals M2 to M7, the M8 and M9
+The picture shows run 17's GDS, whose placement and global route run 18
+repeats and whose detailed route differs: the signal metals M2 to M7, the M8 and M9
 supply straps and the outlines of the ten register-file macros (six
 tag-table macros along the bottom left, four FIFO macros at the right
 edge).
@@ -83,6 +84,13 @@ its block.
 
 Open, each listed in `signoff/pending` or below with its figure:
 
+- CI time. A fresh-clone `.ci/run` with an empty HOME took 31 min 43 s on
+  this machine with nothing else running (commit 33147af), against the aim
+  of 20 minutes. The flow through global placement sets the time
+  (synthesis 525 s, floorplan 127 s, global placement 893 s), and the
+  function checks run beside it. The same CI beside run 18's early stages
+  took 25 min 34 s, with synthesis at 453 s and global placement at 709 s,
+  and why the run alone was slower was not traced.
 - The ECO stage is left out of the build (`ECO_IN_FLOW=0`). On run 17 it
   found hold at FF of +3.7 ps, met but under its 5 ps margin, and was
   stopped before the route of its two hold buffers. Run 18, without it,
