@@ -71,7 +71,7 @@ block's registers. The chip's clock tree must therefore balance the
 launching and capturing registers outside the block against that mean, which
 the clock report gives for each clock and corner. In the shift mode the tester
 drives the three clock ports in phase at 100 MHz, with test_mode and scan_en
-at 1. In functional use both are tied to 0.
+at 1.
 
 4 Resets
 ========
@@ -304,8 +304,9 @@ The chip must provide the following:
 - trace_clk and trace_rst_n from the trace fabric, and a trace funnel that
   meets the trace_ready and output timing of section 5
 - apb_pclk, apb_presetn and the APB port at 100 MHz with 4 ns delays
-- test_mode and scan_en tied to 0 in functional use, and the scan ports
-  connected to the chip's test access
+- test_mode, scan_en and scan_in held at 0 in functional use, as the
+  functional constraints assume, and the scan ports connected to the chip's
+  test access
 
 11 Hand-off view build
 ======================

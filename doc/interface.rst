@@ -581,13 +581,16 @@ none has been there in the previous IDLE_CYCLES core cycles (and at least in
 the previous one), and the grant is at least 1. A slot skipped just before
 traffic stops or tracing is disabled is therefore announced within
 2 x IDLE_CYCLES + 40 core cycles plus 75 trace cycles of its slot while
-trace_ready is 1, which includes the drain of a full FIFO. A skip record
-belongs to its epoch like a header record and is discarded with it at a loss,
-and it counts at least one slot (3.6). Between
-two losses, SKIPPED_SLOTS counts the slots skipped in the epoch between them
-(3.6). Their number equals the sum of that epoch's skip records' counts and
-header records' skip fields that reach the trace port, as long as no field
-reads 3, plus the slots that the second loss leaves unannounced.
+trace_ready is 1, which includes the drain of a full FIFO. The bound holds
+while no later record joins the skip record's word. Otherwise that word
+reaches the trace port within the bound of 3.8, counted from the slot of the
+last record placed in it. A skip record belongs to its epoch like a header
+record and is discarded with it at a loss, and it counts at least one slot
+(3.6). Between two losses, SKIPPED_SLOTS counts the slots skipped in the
+epoch between them (3.6). Their number equals the sum of that epoch's skip
+records' counts and header records' skip fields that reach the trace port, as
+long as no field reads 3, plus the slots that the second loss leaves
+unannounced.
 
 4 Tag tracker
 =============

@@ -603,10 +603,10 @@ north edge                                               846
 The APB ports, apb_pclk, apb_presetn and the test ports (117 pins) lie on the
 west edge. The south and east edges have no pins.
 
-The 846 north pins are spread over about 190 um, the width of the core under
-them, which gives a pitch of 0.225 um. They alternate between M5 and M7, so each layer has a pin
-every 0.45 um, which is 9.4 M5 tracks (48 nm) or 7.0 M7 tracks (64 nm). On M5
-alone the pitch would be 4.7 tracks. Alternating leaves most M5 tracks under
+The 846 north pins are spread over the 278.64 um width of the core, about
+0.33 um apart. They alternate between M5 and M7, so each layer has a pin about
+every 0.66 um, which is 13.7 M5 tracks (48 nm) or 10.3 M7 tracks (64 nm). On
+M5 alone the pitch would be 6.9 tracks. Alternating leaves most M5 tracks under
 the edge to the capture band's routes and the M5 power straps.
 
 10 Clock trees and scheduled groups
