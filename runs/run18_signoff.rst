@@ -103,6 +103,8 @@ wire length                               1,027,300 um             1,027,430 um
 The run wrote its figures to runs/signoff.csv. The clock report wrote the
 offset table to the build, and the committed copy, scripts/clock_groups.rst,
 is run 18's.
+The picture runs/run18_layout.png was drawn from the run's GDS with
+``make layout-picture`` after the run.
 
 4 Release run and hand-off
 ==========================

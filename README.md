@@ -16,13 +16,12 @@ started empty. It ended `SIGNOFF PASS navelwort_trc: 28 passed`, every own
 check passed beside it, and the release run, `make handoff` and
 `make handoff-fault` passed on the same block. Release 1.5 is signed off.
 
-![Routed block of run 17: signal metals, M8 and M9 supply straps, macro outlines](runs/run17_layout.png)
+![Routed block of run 18: signal metals, M8 and M9 supply straps, macro outlines](runs/run18_layout.png)
 
-The picture shows run 17's GDS, whose placement and global route run 18
-repeats and whose detailed route differs: the signal metals M2 to M7, the M8 and M9
-supply straps and the outlines of the ten register-file macros (six
-tag-table macros along the bottom left, four FIFO macros at the right
-edge).
+The picture shows run 18's GDS (`make layout-picture`): the signal metals
+M2 to M7, the M8 and M9 supply straps and the outlines of the ten
+register-file macros (six tag-table macros along the bottom left, four FIFO
+macros at the right edge).
 
 Release 1.4 was an ECO on release 1.3's block (run 16) that cleared the
 pending skip count at a loss. Its sign-off failed on via corner spacings in
