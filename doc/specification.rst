@@ -302,7 +302,7 @@ The testbench runs check these rates as follows.
   the 8 records of the coder queue at the window's edges, and the skipped
   slots must lie between 60% and 90% of the passed slots. Latency records are
   dropped only in bursts beyond the packer's six entries and the tracker's
-  four per table. At this revision the run traced 5,089 header and 3,191
+  four per table. At commit cd77f1d the run traced 5,089 header and 3,191
   latency records in 4,883 words, skipped 18,243 slots and dropped 15 latency
   records, over the whole run.
 - ``+test=overflow`` presents each slot with 20% probability (P = 0.8). While
@@ -1173,9 +1173,11 @@ section 6. Each counterexample becomes a testbench case.
 The message model settles one rule that the plan left open. A drop marks its
 entry lost only after the operations to that entry already waiting in the
 bank queue, because a mark applied at once would be cleared by a queued
-allocation and leave a later completion to fail its byte-count check. At
-this revision the models do not yet pass, and no other finding of theirs is
-taken into this specification.
+allocation and leave a later completion to fail its byte-count check.
+
+Both models pass. ``make model`` of commit cd77f1d explored 11,352,400
+states of the message model in 126 s and 2,343,975 states of the pipeline
+model in 82 s.
 
 14.2 Testbench
 --------------
