@@ -65,8 +65,8 @@ R10  one offset cannot lie within 15   medium    each group's plan gives its off
      ps of a single planned value at             corner, and hold-driven offsets are       and 8 (every group within
      both SS and FF                              sized at FF                               9.5 ps of plan at SS, TT
                                                                                            and FF)
-R11  placed growth near 1.2 puts       medium    the growth is measured at the first       cell counts of runs 1 to
-     DICT_DEPTH 16 at about 54,000               placement with scan, and DICT_DEPTH is    4 in the run table
+R11  placed growth near 1.2 puts       medium    the growth is measured at the first       cell counts in the records
+     DICT_DEPTH 16 at about 54,000               placement with scan, and DICT_DEPTH is    of runs 1 to 4
      cells                                       set from it
 R12  a tag reused within two cycles    medium    operations keep arrival order per bank,   make model (tracker_pipeline),
      of its last completion loses its            and a completion does not clear a valid   +test=collision
@@ -253,8 +253,8 @@ specification, section 5.2).
 
 The release 1.4 change, which clears the pending skip count at a loss, was
 reviewed against the interface specification and the trace format by
-working the skip and loss cases through the patched RTL, with a bench of the
-coder and packer and one of the whole block. The RTL held in every case
+working the skip and loss cases through the patched RTL in the testbench
+(+test=trace_reset) and the reference model. The RTL held in every case
 worked: a count pending at the loss, skips while the trace side is in reset,
 a skip one cycle before, at and after the loss, a second reset before the
 marker, a skip record falling due next to the loss, the packer's grant in the
@@ -307,7 +307,7 @@ it was 297.1 ps (run 5) and 289.0 ps (run 8). For R10, run 5's outbound
 macros came out 22 ps earlier than planned at SS and 20 ps at FF. The
 groups have been built from the clock report's own latency reading since
 run 6, and on the routed blocks of runs 7 and 8 every group lies within
-9.5 ps of its plan at SS, TT and FF. R11 is answered by the cell counts of
-runs 1 to 4 in the run table, which show the block at 2.8 times its planned
+9.5 ps of its plan at SS, TT and FF. R11 is answered by the cell counts in
+the records of runs 1 to 4, which show the block at 2.8 times its planned
 size, an open item of its own. S5 stays open as a known weakness of the
 design.

@@ -17,9 +17,9 @@ block uses M1 to M7 for signals and M8 and M9 for its supply straps, and the
 LEF view carries the obstructions.
 
 Release 1.5 delivers the block of run 18, built whole from its RTL by one
-sign-off run from a clean checkout. The figures of these notes come from
-run 18 where they name it, and from run 15, release 1.3's block of the same
-floorplan, grid and clock plan, where they name that run.
+sign-off run from a clean checkout. Each figure of these notes names the run
+that gave it, run 18 or an earlier one such as run 15, release 1.3's block
+of the same floorplan, grid and clock plan.
 
 The block's GDS holds the standard cells, the grid and the routing. The ten
 register-file macros are the platform's fakeregfile models, which have no
@@ -167,9 +167,12 @@ GDS       navelwort_trc.gds              routed layout, macros referenced by cel
                                          name
 LEF       navelwort_trc.lef              outline, pins, obstructions on M1 to M7,
                                          supply pins on M8 and M9
-Liberty   navelwort_trc.ss.lib,          timing model of the port paths at SS, TT
-          navelwort_trc.tt.lib,          and FF, func mode
-          navelwort_trc.ff.lib
+Liberty   navelwort_trc.ss.early.lib,    early and late timing models of the port
+          navelwort_trc.ss.late.lib,     paths at SS, TT and FF, func mode
+          navelwort_trc.tt.early.lib,
+          navelwort_trc.tt.late.lib,
+          navelwort_trc.ff.early.lib,
+          navelwort_trc.ff.late.lib
 netlist   navelwort_trc.v,               routed netlist with scan chains, without
           navelwort_trc.pg.v             and with supply pins
 SPEF      navelwort_trc.ss.spef,         parasitics extracted from the routed
@@ -193,8 +196,9 @@ The tag tracker has four scheduled clock groups, clocked apart from the
 nominal latency by planned offsets of at most 120 ps either way, and each
 offset must lie within 15 ps of its plan at each corner. The offset table
 is written by ``make clock-report`` from the final database with its
-extraction, one corner a session and without the OCV derates, into the
-generated file scripts/clock_groups.rst, beside its generator. The tables below are run 18's.
+extraction, one corner a session and without the OCV derates, into
+build/flow/clock/clock_groups.rst, whose committed copy is
+scripts/clock_groups.rst, beside its generator. The tables below are run 18's.
 
 The nominal latency is the insertion delay of the registers and FIFO
 macro clock pins outside the groups, and skew is the spread of those
@@ -263,7 +267,7 @@ The supply pins are the M8 and M9 straps over the block. The M9 straps are
 at most 2% of the supply on each rail. It is measured from the chip's bumps,
 which are taken to land on every sixth M9 strap of each rail, 43.2 um apart
 across the straps and 46.4 um along them, at y = 25.4, 71.8 and 118.2 um,
-each on a 1.6 um square centred on its strap. At each of these rows a VSS
+each on a 2.0 um square centred on its strap. At each of these rows a VSS
 M8 strap (centre 1.45 um below) and a VDD M8 strap (1.45 um above) reach
 under the bumps. The table gives the straps that carry feed points.
 
@@ -383,20 +387,20 @@ clock-to-output delays in three ways, each traced on run 11.
   to 1.1 ps later than flat with a 1 fF port load and up to 4.0 ps
   earlier with 20 fF.
 
-At trace_valid at TT, for example, the flat latest arrival is 259.7 ps
-(rising) and the earliest 246.6 ps (falling), where the single model read
-267.0 and 265.0 ps, 7.3 ps pessimistic for setup and 18.4 ps optimistic
-for hold. The hand-off step therefore moves each clock-to-output table of
-the late model to meet the flat latest arrival at the pin capacitance plus
-the SDC's port load, and each of the early model to meet the earliest
-there. It adds a slope in load to each table so that it meets the flat
-arrival with a 20 fF port load as well (HANDOFF_SLOPE_LOAD), which adds
-0.035 to 0.297 ps per fF over the three corners. Timed once at TT against
-flat sessions with 1, 10 and 20 fF port loads, the models' output arrivals
-then lay within 0.4 ps of flat. It scales the transition tables to the
-flat slew at the SDC's load, which write_timing_model's tables understate
-by a factor of up to 1.45 at FF, and the early model takes each pin's
-smallest capacitance.
+At trace_valid at TT on run 11, for example, the flat latest arrival is
+259.7 ps (rising) and the earliest 246.6 ps (falling), where the single
+model read 267.0 and 265.0 ps, 7.3 ps pessimistic for setup and 18.4 ps
+optimistic for hold. The hand-off step therefore moves each clock-to-output
+table of the late model to meet the flat latest arrival at the pin
+capacitance plus the SDC's port load, and each of the early model to meet
+the earliest there. It adds a slope in load to each table so that it meets
+the flat arrival with a 20 fF port load as well (HANDOFF_SLOPE_LOAD), which
+added 0.035 to 0.297 ps per fF over the three corners of run 11. Timed once
+at TT against flat sessions with 1, 10 and 20 fF port loads, the models'
+output arrivals then lay within 0.4 ps of flat. It scales the transition
+tables to the flat slew at the SDC's load, which write_timing_model's
+tables understated by a factor of up to 1.45 at FF on run 11, and the early
+model takes each pin's smallest capacitance.
 
 OpenSTA keeps each net's reduced parasitics with the port load that they
 were reduced with. A flat timing that changes set_load after the first

@@ -56,7 +56,8 @@ its slot, and within a double word bit 31 is the first bit on the link (byte 0
 of the PCIe header is bits 31 to 24 of double word 0). The byte count is the
 TLP's payload in bytes, zero without data. The status field is the
 controller's own code, zero for a good TLP. A valid slot with a non-zero status
-is counted in ERROR_SLOTS and otherwise ignored. A slot's timestamp is the
+is counted in ERROR_SLOTS as well as in RX_SLOTS or TX_SLOTS and otherwise
+ignored. A slot's timestamp is the
 value of the 48-bit timestamp counter in the core cycle in which the slot is
 presented. The counter counts core cycles from a core reset, and the slot
 presented in the first core cycle after core_rst_n rises has timestamp 0. It
@@ -85,13 +86,14 @@ Requester ID   DW1[31:16] (every TLP but a completion),  filter, coder, tracker
                DW2[31:16] (completions)
 Tag[7:0]       DW1[15:8] (every TLP but a completion),   tracker, coder
                DW2[15:8] (completions)
-Byte enables   DW1[7:0], last BE in 7:4                  tracker
+Byte enables   DW1[7:0], last BE in 7:4                  tracker, coder
 Address        DW2[31:2] (3 DW),                         filter, coder, tracker
                DW2, DW3[31:2] (4 DW)
 Completer ID   DW1[31:16] (completions)                  coder
-Status         DW1[15:13] (completions)                  tracker
-Byte Count     DW1[11:0] (completions)                   tracker (0 means 4096)
-Lower Address  DW2[6:0] (completions)                    tracker
+Status         DW1[15:13] (completions)                  tracker, coder
+BCM            DW1[12] (completions)                     coder
+Byte Count     DW1[11:0] (completions)                   tracker, coder (0 means 4096)
+Lower Address  DW2[6:0] (completions)                    tracker, coder
 =============  ========================================  ===================================
 
 The attribute value is the 12-bit concatenation {TC, Attr[2:0], TH, TD, EP,

@@ -228,9 +228,9 @@ another stage, and it is the block's critical loop (section 13.2).
 
 The trace is a sequence of 256-bit words of eight double words (DW), and a
 record does not straddle two words. Header records take 3 to 7 DW, latency
-records 3, time sync records and loss markers 2. A loss marker begins a word
-and is followed by a time sync record, at which the decoder clears its
-dictionaries and time base. A partly filled word is closed with padding after
+records 3, time sync records and loss markers 2. A loss marker begins a word,
+and a time sync record comes before the first header record after it. At the
+marker the decoder clears its dictionaries and time base. A partly filled word is closed with padding after
 IDLE_CYCLES core cycles without a record (64 at reset), so that the last
 transaction before a hang reaches the trace port. The formats are given in
 the interface specification, section 3.
@@ -315,13 +315,13 @@ The testbench runs check these rates as follows.
   arriving, in bursts of up to four. A model of that queue with four to six
   free places, the rest being held by records in the coder's stages, skips
   2.7% to 0.8% of the passed slots, and a run of a few hundred slots varies
-  about that, so the run must skip fewer than 5% of them. The run with
-  seeds 1 to 10, in the make build and in the sign-off's coverage build,
-  skipped 0% to 2.8%. With trace_ready
+  about that, so the run must skip fewer than 5% of them. At commit
+  cd77f1d the run with seeds 1 to 10 in the make build skipped 0% to 2.1%
+  of them. With trace_ready
   at random 30% of trace cycles the drain is 0.24 words per ns, at most 0.48
-  headers per ns, so at least 40% of the passed slots are skipped. At this
-  revision the run traced 5,805 header and 1,969 latency records, skipped
-  12,247 slots and dropped 2,438 latency records, over the whole run, with
+  headers per ns, so at least 40% of the passed slots are skipped. At commit
+  cd77f1d the run traced 5,950 header and 1,969 latency records, skipped
+  13,305 slots and dropped 2,438 latency records, over the whole run, with
   its sustained reads and posted writes on both taps.
 
 5.3 Admission and loss
@@ -757,8 +757,8 @@ and skew of both clocks.
 =======
 
 The block has 16 scan chains, and the longest is at most 10% longer than the
-shortest. With about 19,400 scan flops a chain holds about 1,210, so chains
-may differ by about 120 flops.
+shortest. With about 19,700 scan flops a chain holds about 1,230 (run 18),
+so chains may differ by about 120 flops.
 
 11.1 Stitching
 --------------
@@ -1011,7 +1011,7 @@ Widths, pitches and spacings are in um, and the spacing is that between the
 VSS strap and the VDD strap east or north of it. The M9 pitch keeps the feed
 straps of both nets (x = 12.92 and 31.32 plus multiples of 43.2), and eight
 M8 pitches span the 46.4 um between bump rows, so at each row a VSS and a
-VDD M8 strap both reach under the 1.6 um bump. M3 and M4 carry no straps,
+VDD M8 strap both reach under the 2.0 um bump. M3 and M4 carry no straps,
 and each M5 strap meets the M2 rails of its net through a V2, V3 and V4
 stack. The M6 to M7 cuts are set at a pitch of 0.34 by 0.08 um and the M8
 to M9 cuts at 0.1 um, within the V6 and V8 spacing rules. The macro straps
@@ -1047,7 +1047,7 @@ total                       14.0    10.07     12.56
 ==========================  ======  ========  ========
 
 Both worst points are clock buffers of the FIFO macros' subtree
-(clkgroup_206 on VDD, clkgroup_204 on VSS) at x = 273.6 um, at the east end
+(clkgroup_208 on VDD, clkgroup_204 on VSS) at x = 273.6 um, at the east end
 of the short rows between the two columns of FIFO macros. The rails there
 take 5.0 mV of VDD's drop
 against their 1.0 mV, which the bump part's 5.9 mV under its share more
@@ -1147,9 +1147,9 @@ returns that time from the read path, which has the most slack.
 -----------
 
 The interface specification and a Python reference model come before the
-RTL. The reference model is also the trace decoder, and the testbench
-compares each record that reaches the trace port with it. The model's own
-tests are run by ``make model-test``.
+RTL. The reference model is also the trace decoder, and its own tests are
+run by ``make model-test``. The testbench compares each record that reaches
+the trace port with a decoder and a tag tracker of its own.
 
 The tracker's protocol and its lookup pipeline are model-checked in Murphi
 before the tracker RTL is written, in the models tracker_messages and
@@ -1168,7 +1168,8 @@ one entry, with idle fields undefined. They check that the newest allocation
 owns an entry, that the remaining byte count is right for each checked
 completion, that operations to one entry keep arrival order, and that each
 entry is freed or replaced except the dropped-last-completion case of
-section 6. Each counterexample becomes a testbench case.
+section 6. Each counterexample becomes a case for the reference model's
+tests.
 
 The message model settles one rule that the plan left open. A drop marks its
 entry lost only after the operations to that entry already waiting in the
@@ -1243,7 +1244,7 @@ all tags even half of the completions are dropped once a queue has filled
 them only as 1/D. This remains open against the aim of checking every
 completion.
 
-The block holds about 2.8 times the requirements' estimate of 48,000 placed
+The block holds about 2.7 times the requirements' estimate of 48,000 placed
 cells at the smallest dictionary depth (section 8). Its function is as
 specified, and the size plan is the measured one.
 

@@ -12,7 +12,7 @@ newest last. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, the
 parasitics and ideal clocks in runs 1 and 2. Runs 3, 4, 9 and 12 give the
 figures of the flow's own repair after global routing, with global-route
 parasitics and propagated clocks, setup at SS and hold (in ps) at both
-corners. Runs 5, 7, 8, 10, 11, 13, 14, 15 and 17 give the sign-off run's figures on the routed block, with
+corners. Runs 5, 7, 8, 10, 11, 13, 14, 15, 17 and 18 give the sign-off run's figures on the routed block, with
 extracted parasitics, over both modes and three corners; run 5's DRC count
 covers the 87 of 435 windows that the deck ran on. Run 13 failed the
 sign-off with six open nets, which its timing read without parasitics. Areas are standard cells
