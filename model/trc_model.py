@@ -7,7 +7,7 @@ from typing import Optional
 
 from trc_tlp import RX, TX, SUCCESSFUL, Slot, bits, contribution, expected_bytes, is_last
 
-DICT_DEPTH  = 16
+DICT_DEPTH  = 8
 IDLE_CYCLES = 64
 WORD_DWORDS = 8
 
@@ -98,7 +98,7 @@ def header_record(slot, completer_sent=True):
     if slot.has_address:
         address = slot.address & ~3
     else:
-        address = slot.address & 0xFFC
+        address = 0
     return Header(**common, address=address, first_be=slot.first_be, last_be=slot.last_be)
 
 
@@ -211,7 +211,8 @@ class Coder:
             tail = (slot.byte_count << 10) | (slot.lower_address << 3)
         else:
             low = slot.first_be
-            tail = (slot.last_be << 18) | (bits(slot.address, 11, 2) << 8)
+            address = bits(slot.address, 11, 2) if slot.has_address else 0
+            tail = (slot.last_be << 18) | (address << 8)
         dw1 = (slot.fmt_type << 24) | (slot.tag << 14) | (slot.length << 4) | low
         dw2 = (address_index << 27) | (attribute_index << 22) | tail
         records.append([dw0, dw1, dw2] + literals)
@@ -821,6 +822,7 @@ class Tracker:
 
     A completion's check time (T2) is taken as its slot time + 2 and an
     allocation's issue time (T0) as its slot time, as with empty queues.
+    The second lookup of one entry in a cycle is checked a cycle later.
     """
 
     def __init__(self):
@@ -848,19 +850,24 @@ class Tracker:
 
         records = []
         handled = set()
+        looked_up = set()
         for number, (slot, passed) in enumerate(completions):
             if slot.position in handled:
                 continue
             table = OUTBOUND if slot.tap == RX else INBOUND
             pair = [(slot, passed)]
             for other, other_passed in completions[number + 1:]:
-                if other.tap == slot.tap and entry_of(other, table)[0] == entry_of(slot, table)[0]:
+                if (other.tap, other.tag, other.requester) == (slot.tap, slot.tag, slot.requester):
                     pair.append((other, other_passed))
                     handled.add(other.position)
             if slot.position in drops:
                 self.drop_lookup(table, slot)
                 continue
-            record = self.lookup(table, pair)
+
+            index, _ = entry_of(slot, table)
+            delay = int((table, index) in looked_up)
+            looked_up.add((table, index))
+            record = self.lookup(table, pair, delay)
             if record is not None:
                 records.append(record)
 
@@ -893,7 +900,7 @@ class Tracker:
         self.entry(table, index).lost_lookup = True
         self.counters.queue_drops += 1
 
-    def lookup(self, table, pair):
+    def lookup(self, table, pair, delay=0):
         index, _ = entry_of(pair[0][0], table)
         entry = self.entry(table, index)
         flags = dict(mismatch=False, unsuccessful=False, lost=False, unexpected=False)
@@ -925,7 +932,7 @@ class Tracker:
             if is_last(completion):
                 entry.valid = False
                 freed = True
-                latency, saturated = self.latency(table, entry.time, completion.time + 2)
+                latency, saturated = self.latency(table, entry.time, completion.time + 2 + delay)
 
         if not (freed or flags['mismatch'] or flags['unexpected']) or not traced:
             return None
@@ -938,4 +945,5 @@ class Tracker:
     def latency(table, start, check):
         if table == INBOUND:
             return inbound_latency(start, check)
-        return min((check - start) % (1 << 42), LATENCY_MAX), False
+        elapsed = (check - start) % (1 << 42)
+        return min(elapsed, LATENCY_MAX), elapsed > LATENCY_MAX

@@ -179,6 +179,20 @@ class HeaderVariants(unittest.TestCase):
         header = coder.code(tlp('Msg', TX, 0, 0, requester=0x102))[-1]
         self.assertEqual((header[0] >> 26 & 1, header[0] >> 16 & 31), (0, 2))
 
+    def test_default_depth_is_eight(self):
+        coder = Coder()
+        for value in range(0x100, 0x109):
+            coder.code(tlp('Msg', TX, 0, 0, requester=value))
+        header = coder.code(tlp('Msg', TX, 0, 0, requester=0x100))[-1]
+        self.assertEqual(header[0] >> 26 & 1, 1)
+
+    def test_no_address_bits_without_an_address(self):
+        for name in ('CfgRd0', 'Msg'):
+            with self.subTest(tlp=name):
+                slot = slot_from_header(RX, 0, 10, header_of(tlp(name, RX, 0, 10, address=0x44)))
+                self.assertEqual(Coder().code(slot)[-1][2], 0)
+                self.assertEqual(headers(decode(encode([[(slot, True)]])))[0].address, 0)
+
 
 class WordLoss(unittest.TestCase):
 

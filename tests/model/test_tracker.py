@@ -5,7 +5,8 @@
 import unittest
 
 import tracker_cases
-from trc_model import INBOUND, OUTBOUND, Tracker, bank_of, entry_of, inbound_latency
+from trc_model import (INBOUND, OUTBOUND, Latency, Tracker, bank_of, entry_of,
+                       inbound_latency)
 from trc_tlp import RX, TX, expected_bytes, request_lower_address, tlp
 
 
@@ -81,6 +82,17 @@ class Tables(unittest.TestCase):
         start = (1 << 26) - 1
         self.assertEqual(inbound_latency(start, start + (1 << 26) + 2), ((1 << 26) + 2, False))
 
+    def test_outbound_latency_saturates(self):
+        for gap, latency, saturated in (((1 << 32) - 3, (1 << 32) - 1, False),
+                                        ((1 << 32) - 2, (1 << 32) - 1, True),
+                                        (1 << 40, (1 << 32) - 1, True)):
+            with self.subTest(gap=gap):
+                tracker = Tracker()
+                tracker.cycle([(tlp('MRd', TX, 0, 100, tag=9, address=0x1000), True)])
+                done = tlp('CplD', RX, 0, 100 + gap, tag=9, byte_count=4)
+                record = tracker.cycle([(done, True)])[0]
+                self.assertEqual((record.latency, record.saturated), (latency, saturated))
+
     def test_filter_result_decides_the_record(self):
         tracker = Tracker()
         read = tlp('MRd', TX, 0, 10, tag=9, address=0x1000)
@@ -104,6 +116,29 @@ class Tables(unittest.TestCase):
         self.assertEqual(len(records), 1)
         self.assertTrue(records[0].freed and records[0].unexpected)
         self.assertEqual(tracker.counters.unexpected, 1)
+
+    def test_pair_with_different_tags(self):
+        tracker = Tracker()
+        tracker.cycle([(tlp('MRd', TX, 0, 10, tag=0x005, address=0x1000), True)])
+        pair = [(tlp('CplD', RX, 0, 20, tag=0x005, byte_count=4), True),
+                (tlp('CplD', RX, 1, 20, tag=0x105, byte_count=4), True)]
+        self.assertEqual(tracker.cycle(pair),
+                         [Latency(table=OUTBOUND, tag=0x005, requester=0, remaining=0,
+                                  latency=12, freed=True),
+                          Latency(table=OUTBOUND, tag=0x105, requester=0, remaining=0,
+                                  unexpected=True)])
+        self.assertEqual((tracker.counters.completions, tracker.counters.unexpected), (2, 1))
+
+    def test_pair_with_different_requesters(self):
+        tracker = Tracker()
+        tracker.cycle([(tlp('MRd', TX, 0, 100, tag=12, address=0x1000, length=2,
+                            last_be=0xF), True)])
+        pair = [(tlp('CplD', RX, 0, 160, tag=12, byte_count=8), True),
+                (tlp('CplD', RX, 1, 160, tag=12, requester=0x0001, byte_count=4), True)]
+        self.assertEqual(tracker.cycle(pair),
+                         [Latency(table=OUTBOUND, tag=12, requester=0x0001, remaining=0,
+                                  latency=63, freed=True)])
+        self.assertEqual(tracker.counters.byte_errors, 0)
 
 
 if __name__ == '__main__':
