@@ -89,7 +89,13 @@ Open, each listed in `signoff/pending` or below with its figure:
   (synthesis 525 s, floorplan 127 s, global placement 893 s), and the
   function checks run beside it. The same CI beside run 18's early stages
   took 25 min 34 s, with synthesis at 453 s and global placement at 709 s,
-  and why the run alone was slower was not traced.
+  and why the run alone was slower was not traced. In a CI run of commit
+  cd77f1d (33 min 56 s, beside other work), global placement took 973 s,
+  about 320 s of it in its routability loop (twelve rounds, after which it
+  went back to the ninth round's placement) and about 240 s in its two
+  timing-driven repairs, and synthesis spent 299 s of its 524 s in ABC.
+  Stopping the loop sooner would change the placement, so it waits for a
+  full sign-off run.
 - The ECO stage is left out of the build (`ECO_IN_FLOW=0`). On run 17 it
   found hold at FF of +3.7 ps, met but under its 5 ps margin, and was
   stopped before the route of its two hold buffers. Run 18, without it,
