@@ -536,13 +536,17 @@ must cover them where they matter.
   boxes by their LEF pins.
 - The macros' layout, timing and power beyond their LEF and typical-only
   Liberty (section 8).
+- DRC outside the sign-off's windows. The sign-off runs the kit's DRC deck
+  on 87 of the die's 435 windows, and the other windows were not checked
+  (run 18).
 - Crosstalk, dynamic IR drop and electromigration. Timing is static
   without crosstalk delay, and the drop is static at the workload's
   average power.
 - The RC corners. The kit's extraction rules hold one model, so the three
   SPEF files are one extraction and the corners differ only in the cells.
-- The repair stage's branch that adds cells (``make eco``). In run 15,
-  the whole build of release 1.3, the stage swapped one cell and kept
-  every wire. Where it repaired 59 removed hold buffers on a copy of run
-  11's routed database it also routed 627 untouched nets again (run 12),
-  so a repair that adds cells has not passed the wire check.
+- The repair stage (``make eco``). The build leaves it out, so run 18's
+  block has none. In run 15, the whole build of release 1.3, the stage
+  swapped one cell and kept every wire. Where it repaired 59 removed hold
+  buffers on a copy of run 11's routed database it also routed 627 untouched
+  nets again (run 12), so a repair that adds cells has not passed the wire
+  check.
