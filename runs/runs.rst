@@ -9,7 +9,7 @@ Navelwort-TRC runs
 Every run of the physical flow that decided something is listed below,
 newest last. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, the
 10% macro derate and the specification's uncertainty, from placement
-parasitics and ideal clocks in runs 1 and 2. Runs 3, 4, 9 and 12 give the
+parasitics and ideal clocks in runs 1 and 2. Runs 3, 4, 9, 12 and 19 give the
 figures of the flow's own repair after global routing, with global-route
 parasitics and propagated clocks, setup at SS and hold (in ps) at both
 corners. Runs 5, 7, 8, 10, 11, 13, 14, 15, 17 and 18 give the sign-off run's figures on the routed block, with
@@ -17,14 +17,16 @@ extracted parasitics, over both modes and three corners; run 5's DRC count
 covers the 87 of 435 windows that the deck ran on. Run 13 failed the
 sign-off with six open nets, which its timing read without parasitics. Areas are standard cells
 without taps, fill or macros, after placement in runs 1 and 2, after the
-tree stage in runs 3 and 4, after global route in runs 9 and 12, and on the final
+tree stage in runs 3 and 4, after global route in runs 9, 12 and 19, and on the final
 database in runs 5, 7, 8, 10, 11, 13, 14, 15, 16, 17 and 18. Run 14 is run 13 from the
 ECO stage on. Run 15 is the whole build of release 1.3. Run 16 is the
 release 1.4 ECO on run 15's block, whose sign-off failed on six
 corner-spacing markers of the deck in the ECO's window (its DRC count). Run 17
 is the whole build of release 1.5, whose sign-off passed after a build of
 another commit. Run 18 is release 1.5's one sign-off run of one commit from
-a clean checkout, which passed.
+a clean checkout, which passed. Run 19 is a trial of global-route layer
+adjustments on run 18's tree-stage database, stopped after two passes of
+the detailed route.
 
 .. table:: Runs of the flow
 
@@ -49,4 +51,5 @@ a clean checkout, which passed.
    16   e734545     ECO, sign-off run   +13.2       0       +8.6   --        6    18,925    run16_skip_loss_eco.rst
    17   134b25f     GDS, sign-off run   +16.0       0       +3.7   0         0    19,009    run17_release.rst
    18   39fa656     GDS, sign-off run   +13.1       0       +2.9   0         0    19,009    run18_signoff.rst
+   19   see record  detailed route      +40.1       0       +15.0  0         --   19,020    run19_route_layers.rst
    ===  ==========  ==================  ==========  ======  =====  ========  ===  ========  ==========================

@@ -120,6 +120,10 @@ Open, each listed in `signoff/pending` or below with its figure:
   groups of workers and rose to 34.0 GB at half of the first pass, against
   37.1 GB in run 11, so its data is live while a group runs (run 13, trial
   13a). The route needs the whole machine, with swap space as a guard.
+  Global-route layer adjustments that moved a quarter of M2's demand to
+  M4 to M7 cut the first two passes' violations by 20% and 27% but not
+  their time (56 and 71 min against 51 and 69) nor the peak of 47.7 GB,
+  so they stay out of the flow (run 19, a trial on run 18's tree stage).
 - Size. The block holds 129,535 placed cells (run 17) against the
   requirements' estimate of about 48,000, at the smallest dictionary depth.
   The size plan gives the measured count by unit with its reasons
