@@ -858,7 +858,7 @@ trace_rst_n rises is the first word after the release.
 
 In the ``shift`` mode (test_mode 1, scan_en 1) the three clock ports are driven
 in phase at 100 MHz and the 16 scan chains shift from scan_in to scan_out.
-test_mode holds the three synchronized resets released.
+test_mode holds all four reset synchronizers released.
 
 6 Ordering outcomes
 ===================

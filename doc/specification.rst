@@ -129,7 +129,7 @@ The block has two modes, func and shift, each with its own constraints. In
 func, test_mode and scan_en are 0 and the clocks are those of section 3.1.
 In shift, both are 1, and the three clock ports are driven in phase at
 100 MHz and timed as one synchronous 10 ns source with the uncertainties of
-section 3.1. test_mode then holds the three synchronized resets released.
+section 3.1. test_mode then holds all four reset synchronizers released.
 
 4 Units and pipeline
 ====================
