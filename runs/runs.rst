@@ -24,9 +24,9 @@ release 1.4 ECO on run 15's block, whose sign-off failed on six
 corner-spacing markers of the deck in the ECO's window (its DRC count). Run 17
 is the whole build of release 1.5, whose sign-off passed after a build of
 another commit. Run 18 is release 1.5's one sign-off run of one commit from
-a clean checkout, which passed. Run 19 is a trial of global-route layer
-adjustments on run 18's tree-stage database, stopped after two passes of
-the detailed route.
+a clean checkout, which passed. Run 19 is two trials on run 18's
+databases: global-route layer adjustments, stopped after two passes of the
+detailed route, and a global placement without its routability loop.
 
 .. table:: Runs of the flow
 
@@ -51,5 +51,5 @@ the detailed route.
    16   e734545     ECO, sign-off run   +13.2       0       +8.6   --        6    18,925    run16_skip_loss_eco.rst
    17   134b25f     GDS, sign-off run   +16.0       0       +3.7   0         0    19,009    run17_release.rst
    18   39fa656     GDS, sign-off run   +13.1       0       +2.9   0         0    19,009    run18_signoff.rst
-   19   see record  detailed route      +40.1       0       +15.0  0         --   19,020    run19_route_layers.rst
+   19   see record  detailed route      +40.1       0       +15.0  0         --   19,020    run19_trials.rst
    ===  ==========  ==================  ==========  ======  =====  ========  ===  ========  ==========================

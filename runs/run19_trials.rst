@@ -1,27 +1,39 @@
 .. ----------------------------------------------------------------------
-.. run19_route_layers.rst  Run 19, global-route layer adjustments trial
+.. run19_trials.rst  Run 19, trials on run 18's databases
 .. ----------------------------------------------------------------------
 
-===========================================================
-Run 19: global-route layer adjustments on run 18's tree
-===========================================================
+=========================================
+Run 19: trials on run 18's databases
+=========================================
 
 1 What was run
 ==============
 
-Run 18's detailed route took 3 h 48 min of the 6 h 50 min of its
-``make signoff``. Its first pass left 56,786 violations, 38,078 of them on M2,
-where the global route had used 51% of the resource and M5 to M7 only 17%,
-20% and 3%. The platform sets one adjustment of 0.25 on M2 to M7 at the
-floorplan. Run 19 tried to move wires from M2 and M3 to the upper layers,
-to see whether fewer first-pass violations shorten the route.
+Run 19 is two trials, each on a copy of a database of run 18's flow in a
+build folder of its own, with the flow of commit 562d0b1 and one change.
+No sign-off ran, and neither change is in the flow.
 
-Run 19 is a trial on a copy of run 18's build up to the shift step
-(``4_cts.odb``), with the flow of commit 562d0b1 and one change: the
+=====  ==================================  =================================
+trial  input                               what changed
+=====  ==================================  =================================
+19a    run 18's build up to the shift      global-route layer adjustments,
+       step (``4_cts.odb``)                global and detailed route
+19b    a CI build's floorplan of the same  global placement without the
+       commit                              routability loop
+=====  ==================================  =================================
+
+2 Trial 19a: global-route layer adjustments
+===========================================
+
+Run 18's detailed route took 3 h 48 min of the 6 h 50 min of its
+``make signoff``. Its first pass left 56,786 violations, 38,078 of them on
+M2, where the global route had used 51% of the resource and M5 to M7 only
+17%, 20% and 3%. The platform sets one adjustment of 0.25 on M2 to M7 at
+the floorplan. Trial 19a moved wires from M2 and M3 to the upper layers,
+to see whether fewer first-pass violations shorten the route. The
 global-route stage's first script set the adjustments below before
 routing. Global routing and its repairs ran as in the flow, and detailed
-routing with 6 threads, as the flow sets. No sign-off ran, and the change
-is not in the flow.
+routing with 6 threads, as the flow sets.
 
 ::
 
@@ -30,8 +42,8 @@ is not in the flow.
     set_global_routing_layer_adjustment M4 0.25
     set_global_routing_layer_adjustment M5-M7 0.15
 
-2 Global route
-==============
+2.1 Global route
+----------------
 
 The global route needed nine extra rounds to remove overflow and ended
 with none. Demand moved as planned, and the wire grew by 1.3%.
@@ -63,8 +75,8 @@ standard cells                       129,535       129,652
 standard cell area                   19,008.5 um2  19,019.5 um2
 ===================================  ============  ============
 
-3 Detailed route
-================
+2.2 Detailed route
+------------------
 
 The first two passes left a fifth to a quarter fewer violations, and M2
 eolKeepOut markers fell from 19,656 to 15,552 in the first pass. The passes
@@ -91,11 +103,42 @@ stopped after the second pass, 7 min behind run 18's. With the slower
 global route it was 17 min behind, which the passes left would have had to
 make up, and the first two had not been any shorter.
 
-4 Decision
-==========
+2.3 Decision
+------------
 
 The adjustments stay out of the flow. They cut violations but not the
 route's time or memory, and they lengthen the global-route stage by 10
 min. The route's length remains an open item with route_memory. The
 global-route database and the router's log of the trial are in the trial's
 build folder only.
+
+3 Trial 19b: global placement without the routability loop
+==========================================================
+
+In two CI runs the global_placement command took 785 and 912 s against
+628 s in run 18's flow, and in the second, beside other work, the routability
+loop took about 320 s by the log's progress. Its twelve rounds each went
+back to a snapshot, the loop ended at the ninth round's placement, and it
+added 0.68% of area by inflation. Trial 19b ran global placement and the
+placement stage with the routability loop left out
+(``GPL_ROUTABILITY_DRIVEN`` 0), on the synthesized netlist and floorplan
+of a CI build of commit cd77f1d, whose inputs are run 18's. Nothing else
+ran on the machine.
+
+=====================================  ============  ============
+figure of global placement             run 18        trial 19b
+=====================================  ============  ============
+iterations                             1,553         438
+final HPWL                             738,824 um    738,538 um
+timing-driven area                     +4.29%        +4.32%
+global_placement command               628 s         575 s
+user CPU time of the step              1,593 s       1,152 s
+global placement stage                 706 s         684 s
+=====================================  ============  ============
+
+Without the loop the placement took 53 s less than run 18's, which had two
+CI runs beside it. The loop is therefore not where CI's time goes. The
+three runs wrote the same placed database (its hash begins 7ba332ae), so
+the spread from 628 to 912 s is not in the work done, and its cause was
+not traced. The trial was stopped in the placement stage, so its effect on
+routing was not measured. The loop stays in the flow.

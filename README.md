@@ -89,13 +89,13 @@ Open, each listed in `signoff/pending` or below with its figure:
   (synthesis 525 s, floorplan 127 s, global placement 893 s), and the
   function checks run beside it. The same CI beside run 18's early stages
   took 25 min 34 s, with synthesis at 453 s and global placement at 709 s,
-  and why the run alone was slower was not traced. In a CI run of commit
-  cd77f1d (33 min 56 s, beside other work), global placement took 973 s,
-  about 320 s of it in its routability loop (twelve rounds, after which it
-  went back to the ninth round's placement) and about 240 s in its two
-  timing-driven repairs, and synthesis spent 299 s of its 524 s in ABC.
-  Stopping the loop sooner would change the placement, so it waits for a
-  full sign-off run.
+  and why the run alone was slower was not traced. A CI run of commit
+  cd77f1d beside other work passed in 33 min 56 s, with synthesis at 524 s
+  (299 s of it in ABC) and global placement at 1,010 s. Its placement
+  command, which wrote the same database in every run, took 912 s there,
+  628 s in run 18's flow and 575 s without its routability loop (trial
+  19b), so the loop is not where the time goes, and the spread was not
+  traced.
 - The ECO stage is left out of the build (`ECO_IN_FLOW=0`). On run 17 it
   found hold at FF of +3.7 ps, met but under its 5 ps margin, and was
   stopped before the route of its two hold buffers. Run 18, without it,
@@ -123,8 +123,8 @@ Open, each listed in `signoff/pending` or below with its figure:
   Global-route layer adjustments that moved a quarter of M2's demand to
   M4 to M7 cut the first two passes' violations by 20% and 27% but not
   their time (56 and 71 min against 51 and 69) nor the peak of 47.7 GB,
-  so they stay out of the flow (run 19, a trial on run 18's tree stage).
-- Size. The block holds 129,535 placed cells (run 17) against the
+  so they stay out of the flow (trial 19a, on run 18's tree stage).
+- Size. The block holds 129,535 placed cells (run 18) against the
   requirements' estimate of about 48,000, at the smallest dictionary depth.
   The size plan gives the measured count by unit with its reasons
   (specification, section 8). This is a miss against the estimate, not
