@@ -83,19 +83,15 @@ its block.
 
 Open, each listed in `signoff/pending` or below with its figure:
 
-- CI time. A fresh-clone `.ci/run` with an empty HOME took 31 min 43 s on
-  this machine with nothing else running (commit 33147af), against the aim
-  of 20 minutes. The flow through global placement sets the time
-  (synthesis 525 s, floorplan 127 s, global placement 893 s), and the
-  function checks run beside it. The same CI beside run 18's early stages
-  took 25 min 34 s, with synthesis at 453 s and global placement at 709 s,
-  and why the run alone was slower was not traced. A CI run of commit
-  cd77f1d beside other work passed in 33 min 56 s, with synthesis at 524 s
-  (299 s of it in ABC) and global placement at 1,010 s. Its placement
-  command, which wrote the same database in every run, took 912 s there,
-  628 s in run 18's flow and 575 s without its routability loop (trial
-  19b), so the loop is not where the time goes, and the spread was not
-  traced.
+- CI time. A fresh-clone `.ci/run` of commit ebd3601 with an empty HOME
+  passed in 29 min 49 s on this machine with nothing else running, against
+  the aim of 20 minutes (31 min 43 s for commit 33147af). The flow through
+  global placement sets the time (synthesis 532 s, 292 s of it in ABC,
+  floorplan 103 s, global placement 793 s), and the function checks run
+  beside it. The placement command, which wrote the same database in every
+  run, took 705 s there, 628 to 912 s in four other runs, and 575 s
+  without its routability loop (trial 19b), so the loop is not where the
+  time goes, and the spread was not traced.
 - The ECO stage is left out of the build (`ECO_IN_FLOW=0`). On run 17 it
   found hold at FF of +3.7 ps, met but under its 5 ps margin, and was
   stopped before the route of its two hold buffers. Run 18, without it,
